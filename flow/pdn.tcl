@@ -88,6 +88,29 @@ proc obstacles {net} {
   return $result
 }
 
+# this net's via arrays between the two top metals, grown by the cut spacing, where a strap's own
+# array must not land: two overlapping arrays of different cut grids break TV2.a and TV2.b
+proc top_vias {net} {
+  set block [ord::get_db_block]
+  set space [dbu 2.0]
+  set result {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+          lappend result [list TopVia2 [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
+            [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
+        }
+      }
+    }
+  }
+  return $result
+}
+
 proc blocked {shapes obstacles} {
   foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2
@@ -186,6 +209,7 @@ foreach inst [$block getInsts] {
     }
   }
   set avoid [obstacles $other]
+  set own_vias [top_vias $net]
   set chosen {}
   foreach place $places {
     set a $place
@@ -219,7 +243,7 @@ foreach inst [$block getInsts] {
     if {$net eq "VSS"} {
       lappend vias $rail
     }
-    if {![blocked $wires $avoid]} {
+    if {![blocked $wires $avoid] && ![blocked [lmap rect $vias {list TopVia2 {*}$rect}] $own_vias]} {
       set chosen [list $wires $vias]
       break
     }
