@@ -207,6 +207,13 @@ proc read_constraints {{free_scan 1}} {
   set_dont_use $dont_use
 }
 
+# test_mode is held by case analysis, which would leave its net out of the electrical repair
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 proc is_flop {master} {
   return [expr {[$master isCore] && [$master isSequential] && [$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
 }

@@ -103,6 +103,9 @@ ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 64
 ANTENNA_ROUNDS := 3
 # repair on the extracted wires
+# slew and capacitance margins (percent) of the electrical repair at global route
+SLEW_MARGIN   := 20
+CAP_MARGIN    := 20
 ECO_SETUP_MARGIN := 0.05
 
 # fill and final

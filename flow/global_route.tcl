@@ -14,25 +14,16 @@ global_route -congestion_report_file [file join $out 5_1_congestion.rpt] -verbos
 estimate_parasitics -global_routing
 report_corner_slack global_route
 
-# repair only where the routed parasitics show a miss
-set misses 0
-foreach corner {slow fast} {
-  foreach side {max min} {
-    if {[sta::worst_slack_scene [sta::find_scene $corner] $side] < 0} {
-      set misses 1
-    }
-  }
-}
-if {$misses} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100 -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
-  detailed_placement
-  global_route -end_incremental -congestion_report_file [file join $out 5_1_congestion_repair.rpt]
-  estimate_parasitics -global_routing
-  report_corner_slack global_route_repair
-}
+# Electrical repair on the routed estimates, with margin for what detailed routing adds, and timing
+# repair where they show a miss.
+global_route -start_incremental
+repair_electrical -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -repair_tns 100 -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $out 5_1_congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_corner_slack global_route_repair
 
 # antennas, by diodes beside the gates
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)

@@ -6,7 +6,7 @@ read_tree_constraints
 estimate_parasitics -placement
 report_corner_slack tree
 
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 detailed_placement
