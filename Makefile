@@ -132,7 +132,7 @@ REPAIR_VARS    := $(KIT_VARS) FAST_LIBS SETUP_MARGIN HOLD_MARGIN MAX_BUFFER_PERC
 GRT_VARS       := $(REPAIR_VARS) SIGNAL_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_MARGIN
 ROUTE_VARS     := $(KIT_VARS) FAST_LIBS SIGNAL_LAYERS ROUTE_ITERATIONS
 
-.PHONY: cts repair shift_hold global_route route antenna eco fill final gds views
+.PHONY: cts repair shift_hold global_route route antenna eco shift_eco fill final gds views
 cts: $(OUT)/4_1_cts.odb
 repair: $(OUT)/4_2_repair.odb
 shift_hold: $(OUT)/4_3_shift_hold.odb
@@ -140,6 +140,7 @@ global_route: $(OUT)/5_1_global_route.odb
 route: $(OUT)/5_2_route.odb
 antenna: $(OUT)/5_3_antenna.odb
 eco: $(OUT)/5_4_eco.odb
+shift_eco: $(OUT)/5_5_shift_eco.odb
 fill: $(OUT)/6_1_fill.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -165,19 +166,27 @@ $(eval $(call stage,5_2_route,$(OUT)/5_1_global_route.odb $(SDC) $(CORNER_LIBS) 
 $(OUT)/5_2_route.odb: $(OUT)/5_2_route.digest
 	$(ROUTE_OPENROAD) -log $(OUT)/5_2_route.log flow/detail_route.tcl
 
-$(eval $(call stage,5_3_antenna,$(OUT)/5_2_route.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/antenna.tcl,$(ROUTE_VARS) ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS))
+$(eval $(call stage,5_3_antenna,$(OUT)/5_2_route.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/antenna.tcl,$(ROUTE_VARS) ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUNDS))
 $(OUT)/5_3_antenna.odb: $(OUT)/5_3_antenna.digest
 	$(ROUTE_OPENROAD) -log $(OUT)/5_3_antenna.log flow/antenna.tcl
 
 $(eval $(call stage,5_3_extract,$(OUT)/5_3_antenna.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
 $(OUT)/5_3_antenna_slow.spef: $(OUT)/5_3_extract.digest
-	$(ROUTE_OPENROAD) -log $(OUT)/5_3_extract.log flow/extract.tcl
+	EXTRACT=5_3_antenna $(ROUTE_OPENROAD) -log $(OUT)/5_3_extract.log flow/extract.tcl
 
-$(eval $(call stage,5_4_eco,$(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN))
+$(eval $(call stage,5_4_eco,$(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN))
 $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.digest
 	$(ROUTE_OPENROAD) -log $(OUT)/5_4_eco.log flow/eco.tcl
 
-$(eval $(call stage,6_1_fill,$(OUT)/5_4_eco.odb flow/common.tcl flow/fill.tcl,$(KIT_VARS) FILL_CELLS))
+$(eval $(call stage,5_4_extract,$(OUT)/5_4_eco.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
+$(OUT)/5_4_eco_slow.spef: $(OUT)/5_4_extract.digest
+	EXTRACT=5_4_eco $(ROUTE_OPENROAD) -log $(OUT)/5_4_extract.log flow/extract.tcl
+
+$(eval $(call stage,5_5_shift_eco,$(OUT)/5_4_eco.odb $(OUT)/5_4_eco_slow.spef $(SHIFT_SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/shift_eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS))
+$(OUT)/5_5_shift_eco.odb: $(OUT)/5_5_shift_eco.digest
+	$(ROUTE_OPENROAD) -log $(OUT)/5_5_shift_eco.log flow/shift_eco.tcl
+
+$(eval $(call stage,6_1_fill,$(OUT)/5_5_shift_eco.odb flow/common.tcl flow/fill.tcl,$(KIT_VARS) FILL_CELLS))
 $(OUT)/6_1_fill.odb: $(OUT)/6_1_fill.digest
 	$(OPENROAD) -log $(OUT)/6_1_fill.log flow/fill.tcl
 

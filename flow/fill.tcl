@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_checkpoint 5_4_eco.odb
+read_checkpoint 5_5_shift_eco.odb
 
 # plain fill cells only: the decap cells break Metal1 spacing (M1.b) beside some cells
 filler_placement $::env(FILL_CELLS)

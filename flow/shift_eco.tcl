@@ -1,0 +1,34 @@
+source flow/common.tcl
+source flow/corners.tcl
+source flow/routing.tcl
+read_corner_checkpoint 5_4_eco.odb
+
+# Shift-mode hold on the extracted wires. The spi flops take clk through the test clock mux, ahead of
+# the register tree's leaves, and their scan paths into clk registers lose more between placement
+# and the routed wires than the margin of the repair before routing.
+set ::clock_tree_built 1
+set ::env(SDC) $::env(SHIFT_SDC)
+read_constraints 0
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $out 5_4_eco_$corner.spef]
+}
+report_corner_slack shift_routed
+
+record_connections
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
+detailed_placement
+
+unroute_changed
+global_route -end_incremental -congestion_report_file [file join $out 5_5_congestion.rpt]
+
+detailed_route -output_drc [file join $out 5_5_shift_eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+repair_routed_antennas [file join $out 5_5_shift_eco_drc.rpt]
+
+check_antennas -report_file [file join $out 5_5_antenna.rpt]
+check_placement -verbose
+global_connect
+report_design_area
+write_checkpoint 5_5_shift_eco.odb
