@@ -194,15 +194,15 @@ $(eval $(call stage,6_final,$(OUT)/6_1_fill.odb $(SDC) $(CORNER_LIBS) flow/commo
 $(OUT)/6_final.odb: $(OUT)/6_final.digest
 	$(OPENROAD) -log $(OUT)/6_final.log flow/final.tcl
 
-# GDS: the routed DEF with the kit's cell layouts, then the seal ring, the kit's metal fill and an Activ and
-# GatPoly fill of our own, all in the top cell
+# GDS: the routed DEF with the kit's cell layouts, then the seal ring, the kit's TopMetal fill and a
+# Metal1 to Metal5, Activ and GatPoly fill of our own, all in the top cell
 KLAYOUT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_FILES   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
                $(foreach m,$(MACROS),$(PLATFORM_DIR)/gds/$(m).gds)
 GDS_EMPTY   := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz
 
-$(eval $(call stage,6_gds,$(OUT)/6_final.odb $(GDS_FILES) flow/gds.py flow/fill_activ.drc flow/fill_activ.py,$(KIT_VARS)))
+$(eval $(call stage,6_gds,$(OUT)/6_final.odb $(GDS_FILES) flow/gds.py flow/fill_metal.drc flow/fill_activ.drc flow/fill_activ.py,$(KIT_VARS)))
 $(OUT)/6_final.gds: $(OUT)/6_gds.digest
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$(OUT)/6_final.def -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(PAD_LEFS) $(MACRO_LEFS)" \
@@ -211,11 +211,13 @@ $(OUT)/6_final.gds: $(OUT)/6_gds.digest
 	size=$$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000; exit }' $(OUT)/6_final.def); \
 	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/sealring.py -rd width=$$size -rd height=$$size \
 	  -rd input=$(OUT)/6_2_stream.gds -rd output=$(OUT)/6_3_sealring.gds 2>&1 | tee $(OUT)/6_3_sealring.log
-	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(OUT)/6_4_metal_fill.gds -rd no_activ \
-	  $(OUT)/6_3_sealring.gds 2>&1 | tee $(OUT)/6_4_metal_fill.log
-	$(KIT_KLAYOUT) -rd threads=$(ROUTE_THREADS) -rd script=flow/fill_activ.drc -rd output_file=$(OUT)/6_5_activ_fill.gds \
-	  -r flow/fill_activ.py $(OUT)/6_4_metal_fill.gds 2>&1 | tee $(OUT)/6_5_activ_fill.log
-	mv $(OUT)/6_5_activ_fill.gds $@
+	$(KIT_KLAYOUT) -r $(KLAYOUT_KIT)/tech/scripts/filler.py -rd output_file=$(OUT)/6_4_top_fill.gds -rd no_activ -rd no_metal \
+	  $(OUT)/6_3_sealring.gds 2>&1 | tee $(OUT)/6_4_top_fill.log
+	$(KIT_KLAYOUT) -rd threads=$(ROUTE_THREADS) -rd script=flow/fill_metal.drc -rd output_file=$(OUT)/6_5_metal_fill.gds \
+	  -r flow/fill_activ.py $(OUT)/6_4_top_fill.gds 2>&1 | tee $(OUT)/6_5_metal_fill.log
+	$(KIT_KLAYOUT) -rd threads=$(ROUTE_THREADS) -rd script=flow/fill_activ.drc -rd output_file=$(OUT)/6_6_activ_fill.gds \
+	  -r flow/fill_activ.py $(OUT)/6_5_metal_fill.gds 2>&1 | tee $(OUT)/6_6_activ_fill.log
+	mv $(OUT)/6_6_activ_fill.gds $@
 
 $(OUT)/view_func.sdc: $(FUNC_SDC)
 	sed '/^set_driving_cell/d' $< > $@
