@@ -71,6 +71,10 @@ foreach gate $memory_gates {
   puts "memory clock [$gate getName]: [$nearest getName] on $leaf, gate on [$net getName] ($level levels up)"
 }
 
+# The tree builder measures its nets straight across the strips, where the routes must go round
+# them through the spine, and left leaf nets of a millimetre or more.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -83,6 +83,8 @@ CTS_BUFFERS   := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_CLUSTER_SIZE := 8
 CTS_CLUSTER_DIAMETER := 60
 CTS_BUF_DISTANCE := 100
+# longest clock wire (um) left unbuffered after the tree is built
+CLOCK_WIRE_LENGTH := 250
 # tree levels by which the SRAM clock gates are lifted above their registers
 MEMORY_CLOCK_LEVELS := 5
 
@@ -95,6 +97,9 @@ MAX_BUFFER_PERCENT := 30
 SIGNAL_LAYERS := Metal2-Metal5
 # derating of each layer's capacity, most on the lower layers that the cell pins crowd
 LAYER_ADJUSTMENT := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# slew and capacitance margins (percent) of the electrical repair at global route
+SLEW_MARGIN   := 20
+CAP_MARGIN    := 20
 ANTENNA_DIODE := sg13g2_antennanp
 ANTENNA_ITERATIONS := 5
 ANTENNA_MARGIN := 30
@@ -103,9 +108,6 @@ ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 64
 ANTENNA_ROUNDS := 3
 # repair on the extracted wires
-# slew and capacitance margins (percent) of the electrical repair at global route
-SLEW_MARGIN   := 20
-CAP_MARGIN    := 20
 ECO_SETUP_MARGIN := 0.05
 
 # fill and final
