@@ -46,8 +46,12 @@ PAD_LENGTH    := 180
 BONDPAD_SIZE  := 70
 SEALRING      := 70
 PAD_SITES     := 14
-MIN_STRIP     := 20
-CHANNEL_R     := u_core/u_adc_rx u_core/u_resampler u_core/u_tach u_core/u_ring0 u_core/u_ring1 u_core/u_coef u_core/u_rev0
+# narrower gaps between halos are blocked, such as the 20 um between u_rev0 and u_rev1, where the
+# placer put u_rev0's write registers on the far side of the strip from its pins
+MIN_STRIP     := 30
+# Channel heights follow the logic of these units. The tach unit is left out: its angle clocks keep
+# their state to themselves, so it can fill the spine and whatever room the other units leave.
+CHANNEL_R     := u_core/u_adc_rx u_core/u_resampler u_core/u_ring0 u_core/u_ring1 u_core/u_coef u_core/u_rev0
 CHANNEL_F     := u_core/u_fft u_core/u_fft_a u_core/u_fft_b u_core/u_rev1 u_core/u_rev2
 CHANNEL_A     := u_core/u_averager u_core/u_host u_core/u_spi u_core/u_avg0 u_core/u_avg1 u_core/u_avg2
 
@@ -67,6 +71,9 @@ SCAN_OUTPUTS  := adc_bclk adc_fs irq bist_done spi_miso bist_fail
 
 # placement
 PLACE_DENSITY := 0.62
+# Units held in channel F during global placement. None are: with the FFT and the F-side wrappers held
+# there, global routing did not remove its overflow in 33 extra iterations.
+CHANNEL_F_REGION :=
 TIMING_DRIVEN := 1
 SETUP_DERATE  := 0.05
 
