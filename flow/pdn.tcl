@@ -61,9 +61,11 @@ proc ring_edge {side} {
   return [list $low $high]
 }
 
-# the other net's shapes on the two top metals, grown by their spacing
-proc obstacles {net} {
+# a net's shapes on the given layers, grown by their spacing; a via between the two top metals
+# also counts as a TopVia2 shape
+proc grown_shapes {net layers} {
   set block [ord::get_db_block]
+  set spacing {TopMetal1 1.64 TopMetal2 2.0 TopVia2 2.0}
   set result {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -72,37 +74,17 @@ proc obstacles {net} {
         if {$via eq "NULL"} {
           set via [$box getTechVia]
         }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set shapes [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        if {[lindex $shapes 1] eq "TopMetal2"} {
+          lappend shapes TopVia2
+        }
       } else {
-        set layers [list [[$box getTechLayer] getName]]
+        set shapes [list [[$box getTechLayer] getName]]
       }
-      foreach layer $layers {
-        if {$layer in {TopMetal1 TopMetal2}} {
-          set space [dbu [expr {$layer eq "TopMetal1" ? 1.64 : 2.0}]]
+      foreach layer $shapes {
+        if {$layer in $layers} {
+          set space [dbu [dict get $spacing $layer]]
           lappend result [list $layer [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
-            [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
-        }
-      }
-    }
-  }
-  return $result
-}
-
-# this net's via arrays between the two top metals, grown by the cut spacing, where a strap's own
-# array must not land: two overlapping arrays of different cut grids break TV2.a and TV2.b
-proc top_vias {net} {
-  set block [ord::get_db_block]
-  set space [dbu 2.0]
-  set result {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
-        }
-        if {[[$via getTopLayer] getName] eq "TopMetal2"} {
-          lappend result [list TopVia2 [expr {[$box xMin] - $space}] [expr {[$box yMin] - $space}] \
             [expr {[$box xMax] + $space}] [expr {[$box yMax] + $space}]]
         }
       }
@@ -208,8 +190,10 @@ foreach inst [$block getInsts] {
       lappend places [expr {$middle + $step}]
     }
   }
-  set avoid [obstacles $other]
-  set own_vias [top_vias $net]
+  # Two overlapping TopVia2 arrays on different cut grids break TV2.a and TV2.b, so the strap's
+  # array must also stay clear of its own net's arrays.
+  set avoid [grown_shapes $other {TopMetal1 TopMetal2}]
+  set own_vias [grown_shapes $net TopVia2]
   set chosen {}
   foreach place $places {
     set a $place
