@@ -75,6 +75,31 @@ foreach row [$block getRows] {
   }
 }
 judge [expr {$crossing == 0}] "keep-out holds no row ($crossing found)"
+# the layer and box of every segment and via of a routed wire; a via counts on its top layer
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set step [odb::dbWirePathShape]
+proc wire_shapes {wire} {
+  set shapes {}
+  $::paths begin $wire
+  while {[$::paths getNextPath $::path]} {
+    while {[$::paths getNextShape $::step]} {
+      set shape [$::step cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [[$shape getVia] getBlockVia]
+        }
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes [list $layer {*}[box $shape]]
+    }
+  }
+  return $shapes
+}
+
 set wired {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -84,8 +109,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [odb::getWireShapes $wire] {
-    if {[overlap [box $shape] $keepout]} {
+  foreach shape [wire_shapes $wire] {
+    if {[overlap [lrange $shape 1 4] $keepout]} {
       lappend wired [$net getName]
       break
     }
@@ -257,8 +282,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] in {TopMetal1 TopMetal2}} {
         lappend high [$net getName]
         break
       }
@@ -285,7 +310,12 @@ proc driver_of {net} {
   }
   return NULL
 }
-# the input pins that a net reaches, through repair buffers
+# repair buffers and hold delay cells pass a scan signal on unchanged
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]}]
+}
+# the input pins that a net reaches, through buffers
 proc loads_of {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -293,7 +323,7 @@ proc loads_of {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    if {[is_buffer $inst]} {
       set out [[$inst findITerm X] getNet]
       if {$out ne "NULL"} {
         lappend loads {*}[loads_of $out]
@@ -367,7 +397,7 @@ if {$stitched == 0} {
     set net [[$inst findITerm SCE] getNet]
     while {$net ne "NULL" && $net ne $enable} {
       set driver [driver_of $net]
-      if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
         set net NULL
         break
       }
