@@ -87,7 +87,7 @@ so on) and the wrapper's ``u_macro``, and places it by rule rather than by a lis
 ======= =================== =================== ==========================================
 Channel Strips below (MX)   Strips above (R0)   Logic
 ======= =================== =================== ==========================================
-R       u_ring0, u_coef     u_ring1, u_rev0     ADC receiver, resampler and MAC lanes, tach
+R       u_ring0, u_coef     u_ring1, u_rev0     ADC receiver, resampler and MAC lanes
 F       u_fft_a, u_rev1     u_fft_b, u_rev2     FFT load, butterfly, twiddles, split step
 A       u_avg0, u_avg1      u_avg2 (west only)  averager, host port, SPI slave
 ======= =================== =================== ==========================================
@@ -100,27 +100,31 @@ where the taller 256x64 strips make that impossible: u_rev1 stays 20 um clear of
 u_avg1 stays 20 um clear of u_rev2, which lifts the floor of channel A in the east by 56.7 um.
 
 Halos are 10 um on a strip's closed edges and 20 um on its pin edge. A free strip narrower than
-20 um (between a halo and the core edge, or between two halos) is blocked as well, because it
-could only hold scattered cells far from their logic.
+30 um (between a halo and the core edge, or between two halos) is blocked as well, because it
+could only hold scattered cells far from their logic. The 20 um strip between u_rev0 and u_rev1
+is one of them: left open, it drew u_rev0's write registers to the side of the strip away from the
+macro's pins, and the A_DIN wires that came back round it missed their slew limit.
 
 The height that the west column leaves, 1,893.78 - 964.08 = 929.70 um, is shared by the channels
-in proportion to the logic whose units they hold: 479,448 um2 for R, 303,598 um2 for F and
-192,054 um2 for A. Channel A also owns the free area above u_avg1 in the east column, so R and F
+in proportion to the logic whose units they hold: 192,825 um2 for R, 303,598 um2 for F and
+192,054 um2 for A. The tach unit (286,623 um2) is not counted in any channel. Its angle clocks
+keep their state to themselves and exchange only the ring write pointer and their resampling
+requests with other units, so its cells can fill the spine and the room that the other units leave. Channel A also owns the free area above u_avg1 in the east column, so R and F
 are sized first. The east 400 um of u_avg1's pin edge lies under the keep-out, and the registers at
 those pins need rows there, so 60 um are kept between its pin halo and the keep-out. This bounds R
 and F together:
 
     832.16 um + 60 um + R + F <= S - 400 um, so R + F may not exceed 601.6 um.
 
-The shares ask for 457.1 um and 289.5 um, so both are scaled down to fit and rounded down to rows.
+The shares ask for 260.4 um and 410.0 um, so both are scaled down to fit and rounded down to rows.
 
 ======= ======================= =============================
 Channel Height (pin edge to     Horizontal tracks, Metal3
         pin edge)               and Metal5 at 0.42 um
 ======= ======================= =============================
-R       366.66 um               1,746
-F       230.58 um               1,098
-A       330.30 um (west)        1,572
+R       230.58 um               1,098
+F       362.88 um               1,728
+A       334.08 um (west)        1,590
 ======= ======================= =============================
 
 Routing resources
@@ -180,8 +184,10 @@ Strip grid                    Metal5 stripes 3 um wide at 60 um pitch over each 
 ============================= ============================================================
 
 A VDD pad's strap starts on the pad's own TopMetal2 vdd pin. A VSS pad has no such pin, so its
-strap starts over the pad's inner TopMetal1 vss rail and joins it through a TopVia2 array. The
-pad ring's own rails are not used to carry core current between pads.
+strap starts over the pad's inner TopMetal1 vss rail and joins it through a TopVia2 array. A strap
+is placed clear of the other net's shapes and of its own net's TopVia2 arrays, grown by the cut
+spacing, since two overlapping arrays on different cut grids break TV2.a and TV2.b. The pad ring's
+own rails are not used to carry core current between pads.
 
 VDDARRAY! covers only the part of a strip away from its pins (above 45.5 um in R0), which on a
 64x64 strip is 18.9 um tall. The first Metal5 stripe of each orientation is therefore chosen so
@@ -271,6 +277,11 @@ built, so that the tree builder neither balances them against the registers nor 
 macro tree of their own. Each gate is then connected five levels above the leaf net of the
 nearest register of its own wrapper, on a branch net that stays within the fanout limit.
 
+The tree builder measures its nets in a straight line, also across the strips, whose routes must
+go round through the spine. It left leaf nets several hundred micrometres long, such as one across
+u_rev2 and u_avg1 whose flops saw 222.6 ps of clock slew against the 150 ps limit. Every clock net
+longer than 250 um is therefore buffered after the tree is built.
+
 ====================================== ======================== ========================
 Clock tree (extracted, final database) Slow corner              Fast corner
 ====================================== ======================== ========================
@@ -305,40 +316,44 @@ Routing
 
 Signals route on Metal2 to Metal5, and Metal1 carries the cell pins only. The global router derates
 the capacity of Metal2 by 0.65, Metal3 by 0.5 and Metal4 and Metal5 by 0.15, because the cell pins
-crowd the two lower layers. Timing is repaired again on the global-route parasitics where they
-show a miss. Antennas are repaired after global route with diodes (sg13g2_antennanp) and layer
+crowd the two lower layers. Slew, capacitance and fanout are repaired again on the global-route
+parasitics with a margin of 20% on the slew and capacitance limits, for the wire that detailed
+routing adds, and setup and hold are repaired there too. test_mode is held at 0 by case analysis,
+so every electrical repair lifts that case first, or the test enable net of the clock gates would
+be skipped. Antennas are repaired after global route with diodes (sg13g2_antennanp) and layer
 jumps at a ratio margin of 30%, and again after detailed route, where the detailed wires differ
 from the global ones.
 
 A net between two channels must reach the spine or a core edge to cross a strip, and the
 global-route estimate of such a detour is short. A last repair therefore reads the extracted
-parasitics of the routed design, and the nets that it changes are routed again.
+parasitics of the routed design, and the nets that it changes are routed again. A second step
+then reads the shift constraints with the parasitics extracted after that repair, repairs hold with
+the same 0.04 ns margin, and routes the changed nets again. The SPI flops' paths into clk registers
+lose more hold between placement and the routed wires than the margin of the shift hold repair
+before routing.
 
-The table gives the worst slack at each step of the current run. Setup is given at the slow
-corner, where it binds (the fast corner has more than 4.7 ns everywhere).
+The table gives the worst slack at each step of run r05. Setup is given at the slow corner, where
+it binds (the fast corner has more than 4.3 ns everywhere).
 
 ======================================== =========== ========== =========== ===========
 Step                                     Setup WNS   Setup TNS  Hold WNS    Hold WNS
                                          slow (ns)   slow (ns)  slow (ns)   fast (ns)
 ======================================== =========== ========== =========== ===========
-Clock tree, before repair                +0.04       0          -0.45       -0.19
-Repair (1,007 hold buffers)              +0.50       0          +0.04       +0.04
-Global route                             -1.22       -30.0      -0.16       -0.30
-Global route, repaired                   -0.03       -0.03      +0.03       +0.02
-Detailed route, extracted                -1.58       -82.3      -0.10       -0.05
-Final, after the extracted-wire repair   -1.33       -38.6      -0.06       -0.04
+Repair after the clock tree              +0.31       0          +0.03       +0.03
+Global route                             -1.10       -41.4      -0.34       -0.28
+Global route, repaired                   -0.08       -0.38      -0.11       -0.09
+Detailed route, extracted                -1.42       -100.9     -0.12       -0.05
+Final, after the extracted-wire repairs  -0.56       -7.67      +0.01       +0.04
 ======================================== =========== ========== =========== ===========
 
 The global route ends without overflow and uses 21% of the resources (Metal2 36%, Metal3 32%,
-Metal4 14%, Metal5 16%) for 5.63 m of wire. The detailed router ends with no marker. The antenna
-check is clean after global route (about 200 diodes and 80 layer jumps) and after each later
-routing step.
+Metal4 14%, Metal5 15%) for 5.56 m of wire. The detailed router ends with no marker, and the
+antenna check is clean after each routing step.
 
-The paths that still miss are in the FFT butterfly. Global placement spreads part of its logic
-from channel F into channel A, and a net between the two must go round u_fft_b through the spine.
-Such a net carries 0.27 to 0.33 pF, which a gate of the smallest drive cannot drive within the slew
-limit, and the global-route estimate of it is short by more than 1 ns on the path. These are the
-nets to shorten, by keeping the butterfly's logic in channel F.
+The paths that still miss are in the FFT butterfly and, before the last repair, in the angle
+clocks of shafts 3 to 5. Their nets cross between channels or spread over the spine, and the
+global-route estimate of such a net is short by about 1 ns on the path. Holding the FFT in a
+placement region over channel F was tried, but global routing then did not remove its overflow.
 
 Fill and GDS
 ~~~~~~~~~~~~
@@ -346,8 +361,13 @@ Fill and GDS
 Empty row sites take plain fill cells (sg13g2_fill_1 to sg13g2_fill_8). Decap cells are left out,
 because they break the Metal1 spacing rule M1.b beside some cells. The GDS is streamed from the
 final DEF with the kit's layer map and the layouts of the cells, pads and macros. The seal ring
-(the kit's sealring.py) and the fill are added to the design's top cell in the GDS only. Metal1 to
-TopMetal2 are filled by the kit's filler.py. Activ and GatPoly are filled by a script of our own
+(the kit's sealring.py) and the fill are added to the design's top cell in the GDS only. TopMetal1
+and TopMetal2 are filled by the kit's filler.py. Metal1 to Metal5 are filled by a script of our own
+(flow/fill_metal.drc) with 3.5 um squares at 5 um and then 1 um squares at 1.42 um, because the
+kit's metal fill left Metal2 to Metal4 under the 25% local density (M2Fil.h to M4Fil.h) in 17
+windows of 800 um over the routed core. In run r05 this fill met the local density, but it placed
+squares closer than 0.42 um to the routed metal (MxFil.c) and off the 5 nm grid, so its keep-out
+and origin are still to be corrected. Activ and GatPoly are filled by a script of our own
 that works in tiles and threads, where the kit's runs flat over the whole die. It draws the kit's
 shapes with the kit's keep-outs, with the GatPoly bars at 7.5 um rather than 10 um across, since
 the kit's pitch leaves GatPoly under its 15% minimum on this die.

@@ -56,8 +56,18 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 52 markers (metal density, TopVia2)
      - 1,157,890
+   * - r05_signoff
+     - 8cb298b
+     - rebuilt from synthesis, ECO and shift ECO, GDS, views, whole sign-off recorded
+     - -0.562
+     - -7.67
+     - +0.008 (slow), +0.041 (fast); shift +0.041 (fast)
+     - 0
+     - 0 router markers; LVS pass; DRC 931,212 markers (metal fill spacing and grid)
+     - 1,170,391
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
 `r03_full_signoff <r03_full_signoff/record.rst>`_,
-`r04_signoff <r04_signoff/record.rst>`_.
+`r04_signoff <r04_signoff/record.rst>`_,
+`r05_signoff <r05_signoff/record.rst>`_.
