@@ -336,30 +336,85 @@ if {!$own_run} {
   }
 }
 
-# Current of each pad: every segment that leaves the pad's outline toward the core or along the pad
-# row. The strap's share is what crosses the core-side edge. The sign-off IR run feeds a net over a
-# 30 um square on the strap at each feed point, and a VSS strap reaches only 20 um into its pad, so
-# that square ends 10 um beyond the pad; a VSS pad's outline is taken 15 um past its core-side edge
-# when the currents come from that run, or the VSS pads would count no current.
+# Current of each pad: what leaves its outline toward the core or along the pad row, the row's share
+# being what crosses the outline's two sides. The csv gives each branch's current without its
+# direction, so a line that current crosses twice, as through a via array, counts it twice; the
+# sign-off run holds every node of a feed square at the supply, so all current leaving those nodes
+# runs one way, and there a pad's current is what leaves its feed squares.
 foreach entry $pads {
   lassign $entry inst net side
-  set feed_reach [expr {!$own_run && $net eq "VSS" ? 15.0 : 0.0}]
   set name [$inst getName]
-  set total($name) 0.0
-  set strap($name) 0.0
+  set fed($name) 0.0
+  set toward_core($name) 0.0
+  set row($name) 0.0
+  set held($name) 0.0
   lassign [corners [$inst getBBox]] x1 y1 x2 y2
-  set x1 [microns $x1]
-  set y1 [microns $y1]
-  set x2 [microns $x2]
-  set y2 [microns $y2]
-  switch $side {
-    west { set x2 [expr {$x2 + $feed_reach}] }
-    east { set x1 [expr {$x1 - $feed_reach}] }
-    south { set y2 [expr {$y2 + $feed_reach}] }
-    north { set y1 [expr {$y1 - $feed_reach}] }
-  }
-  set outline($name) [list $x1 $y1 $x2 $y2]
+  set outline($name) [list [microns $x1] [microns $y1] [microns $x2] [microns $y2]]
 }
+
+# feed squares of the sign-off run, from the script it ran
+proc feed_squares {file net} {
+  if {![file isfile $file]} {
+    error "no $file to tell where the sign-off run fed $net"
+  }
+  set parser [interp create -safe]
+  $parser eval {namespace eval ::so {}}
+  set handle [open $file r]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^set ::so::(net|sources) } $line] && [catch {$parser eval $line} message]} {
+      close $handle
+      interp delete $parser
+      error "$file: cannot read '[string range $line 0 60]': $message"
+    }
+  }
+  close $handle
+  set fed [$parser eval {if {[info exists ::so::net]} {set ::so::net}}]
+  set sources [$parser eval {if {[info exists ::so::sources]} {set ::so::sources}}]
+  interp delete $parser
+  if {$fed ne $net} {
+    error "$file feeds '$fed', not $net"
+  }
+  set squares {}
+  foreach source $sources {
+    lassign $source layer box
+    if {[llength $source] != 2 || [[ord::get_db_tech] findLayer $layer] eq "NULL" || [llength $box] != 4} {
+      error "$file: cannot read the feed '$source'"
+    }
+    foreach value $box {
+      if {![string is integer -strict $value]} {
+        error "$file: cannot read the feed '$source'"
+      }
+    }
+    lappend squares [list $layer [lmap value $box {microns $value}]]
+  }
+  if {[llength $squares] == 0} {
+    error "$file gives no feed for $net"
+  }
+  return $squares
+}
+
+if {!$own_run} {
+  foreach net {VDD VSS} {
+    set feeds($net) {}
+    set feed_layers($net) {}
+    foreach square [feed_squares [file join $ir_dir $net.tcl] $net] {
+      lassign $square layer box
+      set owners {}
+      foreach entry $pads {
+        if {[lindex $entry 1] eq $net && [overlap $box $outline([[lindex $entry 0] getName])]} {
+          lappend owners [[lindex $entry 0] getName]
+        }
+      }
+      if {[llength $owners] != 1} {
+        error [format "the %s feed square on %s at %.2f %.2f %.2f %.2f lies on %d %s pads, not one" \
+          $net $layer {*}$box [llength $owners] $net]
+      }
+      lappend feeds($net) [list [lindex $owners 0] $layer {*}$box]
+      lappend feed_layers($net) $layer
+    }
+  }
+}
+
 lassign $core_box cx1 cy1 cx2 cy2
 foreach net {VDD VSS} {
   set handle [open $current_file($net) r]
@@ -379,6 +434,19 @@ foreach net {VDD VSS} {
     lassign [split $line ,] layer0 ax ay layer1 bx by amperes
     if {![number $amperes] || ![number $ax] || ![number $ay] || ![number $bx] || ![number $by]} {
       error "$current_file($net), row $rows: cannot read '$line'"
+    }
+    # the csv rounds node positions to 0.1 nm
+    if {!$own_run && ($layer0 in $feed_layers($net) || $layer1 in $feed_layers($net))} {
+      foreach feed $feeds($net) {
+        lassign $feed name layer fx1 fy1 fx2 fy2
+        set a_in [expr {$layer0 eq $layer && $ax > $fx1 - 1e-4 && $ax < $fx2 + 1e-4 && $ay > $fy1 - 1e-4 && $ay < $fy2 + 1e-4}]
+        set b_in [expr {$layer1 eq $layer && $bx > $fx1 - 1e-4 && $bx < $fx2 + 1e-4 && $by > $fy1 - 1e-4 && $by < $fy2 + 1e-4}]
+        if {$a_in && $b_in} {
+          set held($name) [expr {max($held($name), $amperes)}]
+        } elseif {$a_in || $b_in} {
+          set fed($name) [expr {$fed($name) + $amperes}]
+        }
+      }
     }
     if {$ax > $cx1 && $ax < $cx2 && $ay > $cy1 && $ay < $cy2 && $bx > $cx1 && $bx < $cx2 && $by > $cy1 && $by < $cy2} {
       continue
@@ -401,15 +469,26 @@ foreach net {VDD VSS} {
       if {$outward} {
         continue
       }
-      set total($name) [expr {$total($name) + $amperes}]
       if {$coreward} {
-        set strap($name) [expr {$strap($name) + $amperes}]
+        set toward_core($name) [expr {$toward_core($name) + $amperes}]
+      } else {
+        set row($name) [expr {$row($name) + $amperes}]
       }
     }
   }
   close $handle
   if {$rows == 0} {
     error "$current_file($net) holds no segment"
+  }
+}
+
+foreach entry $pads {
+  set name [[lindex $entry 0] getName]
+  set total($name) [expr {$own_run ? $toward_core($name) + $row($name) : $fed($name)}]
+  set strap($name) [expr {$total($name) - $row($name)}]
+  # current between two nodes of a feed square means the square read is not the one the analysis held
+  if {$held($name) > 1e-3 * $total($name)} {
+    error [format "%s: %.3g A flows inside its feed square, which the analysis did not hold at the supply" $name $held($name)]
   }
 }
 
@@ -426,6 +505,7 @@ foreach net {VDD VSS} {
     }
   }
 }
+puts [format "the VDD pads deliver %.2f mA and the VSS pads %.2f mA" [expr {$delivered(VDD) * 1e3}] [expr {$delivered(VSS) * 1e3}]]
 if {abs($delivered(VDD) - $delivered(VSS)) > 0.05 * max($delivered(VDD), $delivered(VSS))} {
   error [format "the VDD pads deliver %.2f mA and the VSS pads %.2f mA" [expr {$delivered(VDD) * 1e3}] [expr {$delivered(VSS) * 1e3}]]
 }
