@@ -140,8 +140,8 @@ shift_hold: $(OUT)/4_3_shift_hold.odb
 global_route: $(OUT)/5_1_global_route.odb
 route: $(OUT)/5_2_route.odb
 antenna: $(OUT)/5_3_antenna.odb
-eco: $(OUT)/5_4_eco.odb
-shift_eco: $(OUT)/5_5_shift_eco.odb
+eco: $(OUT)/5_5_eco.odb
+shift_eco: $(OUT)/5_6_shift_eco.odb
 fill: $(OUT)/6_1_fill.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -175,19 +175,29 @@ $(eval $(call stage,5_3_extract,$(OUT)/5_3_antenna.odb $(SDC) $(CORNER_LIBS) flo
 $(OUT)/5_3_antenna_slow.spef: $(OUT)/5_3_extract.digest
 	EXTRACT=5_3_antenna $(ROUTE_OPENROAD) -log $(OUT)/5_3_extract.log flow/extract.tcl
 
-$(eval $(call stage,5_4_eco,$(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(GRT_VARS) CTS_BUFFERS ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE CLOCK_SLEW_LIMIT))
+# two rounds of repair on the extracted wires, each judged on the wires that the round before routed
+ECO_VARS := $(GRT_VARS) CTS_BUFFERS CTS_LEAF_BUFFER ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE ECO_WIRE_BUFFER ECO_ESTIMATE_SCALE CLOCK_SLEW_LIMIT PIN_HALO PLATFORM_DIR
+$(eval $(call stage,5_4_eco,$(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
 $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.digest
-	$(ROUTE_OPENROAD) -log $(OUT)/5_4_eco.log flow/eco.tcl
+	ECO_INPUT=5_3_antenna ECO_OUTPUT=5_4_eco $(ROUTE_OPENROAD) -log $(OUT)/5_4_eco.log flow/eco.tcl
 
 $(eval $(call stage,5_4_extract,$(OUT)/5_4_eco.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
 $(OUT)/5_4_eco_slow.spef: $(OUT)/5_4_extract.digest
 	EXTRACT=5_4_eco $(ROUTE_OPENROAD) -log $(OUT)/5_4_extract.log flow/extract.tcl
 
-$(eval $(call stage,5_5_shift_eco,$(OUT)/5_4_eco.odb $(OUT)/5_4_eco_slow.spef $(SHIFT_SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/shift_eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS))
-$(OUT)/5_5_shift_eco.odb: $(OUT)/5_5_shift_eco.digest
-	$(ROUTE_OPENROAD) -log $(OUT)/5_5_shift_eco.log flow/shift_eco.tcl
+$(eval $(call stage,5_5_eco,$(OUT)/5_4_eco.odb $(OUT)/5_4_eco_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
+$(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.digest
+	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(ROUTE_OPENROAD) -log $(OUT)/5_5_eco.log flow/eco.tcl
 
-$(eval $(call stage,6_1_fill,$(OUT)/5_5_shift_eco.odb flow/common.tcl flow/fill.tcl,$(KIT_VARS) FILL_CELLS))
+$(eval $(call stage,5_5_extract,$(OUT)/5_5_eco.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
+$(OUT)/5_5_eco_slow.spef: $(OUT)/5_5_extract.digest
+	EXTRACT=5_5_eco $(ROUTE_OPENROAD) -log $(OUT)/5_5_extract.log flow/extract.tcl
+
+$(eval $(call stage,5_6_shift_eco,$(OUT)/5_5_eco.odb $(OUT)/5_5_eco_slow.spef $(SHIFT_SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/shift_eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS))
+$(OUT)/5_6_shift_eco.odb: $(OUT)/5_6_shift_eco.digest
+	$(ROUTE_OPENROAD) -log $(OUT)/5_6_shift_eco.log flow/shift_eco.tcl
+
+$(eval $(call stage,6_1_fill,$(OUT)/5_6_shift_eco.odb flow/common.tcl flow/fill.tcl,$(KIT_VARS) FILL_CELLS))
 $(OUT)/6_1_fill.odb: $(OUT)/6_1_fill.digest
 	$(OPENROAD) -log $(OUT)/6_1_fill.log flow/fill.tcl
 

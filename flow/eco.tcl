@@ -1,16 +1,147 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/routing.tcl
-read_corner_checkpoint 5_3_antenna.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_corner_checkpoint $input.odb
 read_tree_constraints
 set block [ord::get_db_block]
 
-# The global route's estimates miss the detours of nets between channels, which must reach the
-# spine to cross a strip, so a last repair works from the extracted wires.
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $out 5_3_antenna_$corner.spef]
+# Slew and capacitance misses that repair_design leaves, mostly on nets that go round a strip, get a
+# strong buffer halfway along the net, or beside the driver where halfway lies in a strip. Pads and
+# the A_DOUT nets are left alone: the board loads are judged at the package pins, and a macro's read
+# data must land in its register.
+proc buffer_electrical_misses {buffer} {
+  set block [ord::get_db_block]
+  set report [file join $::out $::output.misses.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+
+  set blocked {}
+  set halo [dbu $::env(PIN_HALO)]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+
+  set nets {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set nets [get_full_name $sta_net] $net
+  }
+
+  set inserted 0
+  dict for {name net} $nets {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad] || [[[$iterm getInst] getMaster] isBlock]} {
+        set driver {}
+        set loads {}
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [lrange [$iterm getAvgXY] 1 2]
+      } else {
+        lappend loads [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {$driver eq {} || $loads eq {}} {
+      continue
+    }
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      set load_x [expr {$load_x + [lindex $load 0] / double([llength $loads])}]
+      set load_y [expr {$load_y + [lindex $load 1] / double([llength $loads])}]
+    }
+    lassign $driver x y
+    set middle_x [expr {round(($x + $load_x) / 2)}]
+    set middle_y [expr {round(($y + $load_y) / 2)}]
+    set inside 0
+    foreach rect $blocked {
+      lassign $rect x1 y1 x2 y2
+      if {$middle_x > $x1 && $middle_x < $x2 && $middle_y > $y1 && $middle_y < $y2} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      set x $middle_x
+      set y $middle_y
+    }
+    insert_buffer -net $name -buffer_cell $buffer \
+      -location [list [microns $x] [microns $y]] -buffer_name eco_buffer -net_name eco_net
+    incr inserted
+  }
+  puts "electrical misses: $inserted nets buffered"
 }
-report_corner_slack routed
+
+# A leaf clock net that must go round a strip is longer than the tree builder measured it. On the
+# extracted wires, the buffer that drives a sink slower than the limit is sized up to the next buffer.
+# Where it is the largest already, each slow register gets a leaf buffer of its own beside it; the tree
+# builder had left a few registers on trunk nets that cross a strip.
+proc repair_clock_slew {limit} {
+  set sizes $::env(CTS_BUFFERS)
+  set resized 0
+  set inserted 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*"] {
+    set master [get_property $cell ref_name]
+    set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
+    if {$master ni $sizes} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    set slow_sinks {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit && [get_property [get_cells -of_objects $load] ref_name] ni $sizes} {
+        lappend slow_sinks $load
+      }
+    }
+    if {$worst <= $limit} {
+      continue
+    }
+    if {$next ne ""} {
+      replace_cell $cell $next
+      incr resized
+      puts [format "clock slew %.3f ns on %s: %s to %s" $worst [get_full_name $net] $master $next]
+      continue
+    }
+    foreach sink $slow_sinks {
+      puts [format "clock slew %.3f ns at %s: own %s" [get_property $sink slew_max] [get_full_name $sink] $::env(CTS_LEAF_BUFFER)]
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $sink]] getLocation]
+      insert_buffer -load_pins $sink -buffer_cell $::env(CTS_LEAF_BUFFER) -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+        -buffer_name eco_clock_buffer -net_name eco_clock_net
+      incr inserted
+    }
+  }
+  puts "clock slew: $resized buffers sized up, $inserted leaf buffers added"
+}
 
 record_connections
 
@@ -18,12 +149,33 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 global_route -start_incremental
 lift_fillers
 
-# The new nets of an ECO are timed on wire-load models until they are extracted again (EST-0027), so
-# the repair took sg13g2_buf_1 for fanout buffers that then drove 0.18 to 0.26 pF of routed wire at
-# 1.1 to 1.7 ns, and without it a delay cell. Both are kept out of the electrical and setup repair.
+# The global route's estimates miss the detours of nets between channels, which must reach the
+# spine to cross a strip, so a last repair works from the extracted wires. The placement estimate
+# comes first and the extracted wires then replace it, so that a net which the repair changes is timed
+# on its Steiner tree. Without it such a net was timed as bare pins (EST-0027), and rebuffering a long
+# net failed (RSZ-0075). A net is estimated again as soon as the repair resizes a cell on it, and the
+# Steiner tree of a net round a strip is a third to a half of its routed length, so the estimate is
+# scaled up, or the repair takes as met a path that the route misses.
+set handle [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> resistance capacitance]} {
+  error "no signal wire RC in [file join $::env(PLATFORM_DIR) setRC.tcl]"
+}
+close $handle
+set_wire_rc -signal -resistance [expr {$resistance * $::env(ECO_ESTIMATE_SCALE)}] \
+  -capacitance [expr {$capacitance * $::env(ECO_ESTIMATE_SCALE)}]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $out ${input}_$corner.spef]
+}
+report_corner_slack routed
+
+# A new net is timed on its Steiner tree, which misses the detour round a strip, and the repair took
+# sg13g2_buf_1 or a delay cell for fanout buffers that then drove 0.18 to 0.26 pF of routed wire at
+# 1.1 to 1.7 ns. Both are kept out of the electrical and setup repair.
 set eco_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 set_dont_use $eco_dont_use
 repair_electrical -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+buffer_electrical_misses $::env(ECO_WIRE_BUFFER)
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 unset_dont_use $eco_dont_use
@@ -31,5 +183,5 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 detailed_placement
 restore_fillers
 
-route_changes 5_4_eco
-write_checkpoint 5_4_eco.odb
+route_changes $output
+write_checkpoint $output.odb

@@ -192,36 +192,3 @@ proc route_changes {stage} {
   global_connect
   report_design_area
 }
-
-# A leaf clock net that must go round a strip is longer than the tree builder measured it. On the
-# extracted wires, the buffer that drives a sink slower than the limit is sized up to the next buffer.
-proc repair_clock_slew {limit} {
-  set sizes $::env(CTS_BUFFERS)
-  set resized 0
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*"] {
-    set master [get_property $cell ref_name]
-    set next [lindex $sizes [expr {[lsearch $sizes $master] + 1}]]
-    if {$master ni $sizes || $next eq ""} {
-      continue
-    }
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set net [get_nets -quiet -of_objects $output]
-    if {$net eq "" || $net eq "NULL"} {
-      continue
-    }
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set worst 0.0
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-      set worst [expr {max($worst, [get_property $load slew_max])}]
-    }
-    if {$worst > $limit} {
-      replace_cell $cell $next
-      incr resized
-      puts [format "clock slew %.3f ns on %s: %s to %s" $worst [get_full_name $net] $master $next]
-    }
-  }
-  puts "clock slew: $resized buffers sized up"
-}
