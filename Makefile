@@ -176,7 +176,7 @@ $(OUT)/5_3_antenna_slow.spef: $(OUT)/5_3_extract.digest
 	EXTRACT=5_3_antenna $(ROUTE_OPENROAD) -log $(OUT)/5_3_extract.log flow/extract.tcl
 
 # two rounds of repair on the extracted wires, each judged on the wires that the round before routed
-ECO_VARS := $(GRT_VARS) CTS_BUFFERS CTS_LEAF_BUFFER ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE ECO_WIRE_BUFFER ECO_ESTIMATE_SCALE CLOCK_SLEW_LIMIT PIN_HALO PLATFORM_DIR
+ECO_VARS := $(GRT_VARS) CTS_BUFFERS CTS_LEAF_BUFFER ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE ECO_WIRE_BUFFER CLOCK_SLEW_LIMIT PIN_HALO
 $(eval $(call stage,5_4_eco,$(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
 $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.digest
 	ECO_INPUT=5_3_antenna ECO_OUTPUT=5_4_eco $(ROUTE_OPENROAD) -log $(OUT)/5_4_eco.log flow/eco.tcl

@@ -289,7 +289,8 @@ The tree builder measures its nets in a straight line, also across the strips, w
 go round through the spine. It left leaf nets several hundred micrometres long, such as one across
 u_rev2 and u_avg1 whose flops saw 222.6 ps of clock slew against the 150 ps limit. Every clock net
 longer than 250 um is therefore buffered after the tree is built, and the repair on the extracted
-wires sizes up a clock buffer whose sink slew exceeds 0.2 ns at the slow corner.
+wires sizes up a clock buffer whose sink slew exceeds 0.17 ns at the slow corner, about 140 ps at
+the typical one.
 
 ====================================== ======================== ========================
 Clock tree (extracted, final database) Slow corner              Fast corner
@@ -334,14 +335,21 @@ jumps at a ratio margin of 30%, and again after detailed route, where the detail
 from the global ones.
 
 A net between two channels must reach the spine or a core edge to cross a strip, and the
-global-route estimate of such a detour is short. A last repair therefore reads the extracted
-parasitics of the routed design, and the nets that it changes are routed again. That repair times
-the nets it changes on wire-load models (EST-0027), so it would take sg13g2_buf_1 or a delay cell
-for a buffer that then drives a routed wire, and those cells are barred from its electrical and
-setup repair and freed again for hold. A second step then reads the shift constraints with the
-parasitics extracted after that repair, repairs hold with the same 0.04 ns margin, and routes the
-changed nets again. The SPI flops' paths into clk registers lose more hold between placement and
-the routed wires than the margin of the shift hold repair before routing.
+global-route estimate of such a detour is short. The repair is therefore finished on the extracted
+parasitics of the routed design, in two rounds, each on the wires that the round before routed,
+and the nets that a round changes are routed again. A changed net is timed on its Steiner tree,
+which is a third to a half of the routed length for a net round a strip (0.09 pF against 0.199 pF
+extracted on a net of shaft 4's angle clock), and a net is estimated again as soon as a cell on it
+is resized, so the first round takes as met some paths that its route misses and the second round
+repairs them on their extracted wires.
+sg13g2_buf_1, sg13g2_buf_2 and the delay cells are barred from the electrical and setup repair of
+the ECO and freed again for hold. A net that repair_design leaves over its slew or capacitance limit
+gets an sg13g2_buf_8 halfway along, or beside its driver where halfway lies in a strip. A clock
+buffer whose sink slew exceeds 0.17 ns at the slow corner is sized up, and a register that hangs on a
+trunk net already driven by sg13g2_buf_16 gets a leaf buffer of its own. A last step then reads the
+shift constraints with the parasitics extracted after the second round, repairs hold with the same
+0.04 ns margin, and routes the changed nets again. The SPI flops' paths into clk registers lose more
+hold between placement and the routed wires than the margin of the shift hold repair before routing.
 
 The table gives the worst slack at each step of run r06. Setup is given at the slow corner, where
 it binds (the fast corner has more than 4.1 ns everywhere).

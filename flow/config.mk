@@ -124,9 +124,6 @@ ANTENNA_ROUNDS := 3
 ECO_SETUP_MARGIN := 0.05
 # cells too weak or too slow to buffer the routed wires in an ECO's electrical and setup repair
 ECO_DONT_USE  := */sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*
-# scale of the wire estimate for the nets that an ECO changes, from extracted against Steiner
-# capacitance on nets round a strip (2.3 and 3.0 on two nets of r06) and elsewhere (about 1.1)
-ECO_ESTIMATE_SCALE := 2
 # buffer for the slew and capacitance misses that repair_design leaves on the extracted wires
 ECO_WIRE_BUFFER := sg13g2_buf_8
 # clock slew at the slow corner above which the ECO sizes a clock buffer up or gives the sink a leaf

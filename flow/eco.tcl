@@ -153,16 +153,8 @@ lift_fillers
 # spine to cross a strip, so a last repair works from the extracted wires. The placement estimate
 # comes first and the extracted wires then replace it, so that a net which the repair changes is timed
 # on its Steiner tree. Without it such a net was timed as bare pins (EST-0027), and rebuffering a long
-# net failed (RSZ-0075). A net is estimated again as soon as the repair resizes a cell on it, and the
-# Steiner tree of a net round a strip is a third to a half of its routed length, so the estimate is
-# scaled up, or the repair takes as met a path that the route misses.
-set handle [open [file join $::env(PLATFORM_DIR) setRC.tcl]]
-if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $handle] -> resistance capacitance]} {
-  error "no signal wire RC in [file join $::env(PLATFORM_DIR) setRC.tcl]"
-}
-close $handle
-set_wire_rc -signal -resistance [expr {$resistance * $::env(ECO_ESTIMATE_SCALE)}] \
-  -capacitance [expr {$capacitance * $::env(ECO_ESTIMATE_SCALE)}]
+# net failed (RSZ-0075). A net is estimated again as soon as a cell on it is resized, and the tree of a
+# net round a strip is a third to a half of its routed length, so a second round judges the first.
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [file join $out ${input}_$corner.spef]
