@@ -177,17 +177,18 @@ $(OUT)/5_3_antenna_slow.spef: $(OUT)/5_3_extract.digest
 
 # two rounds of repair on the extracted wires, each judged on the wires that the round before routed
 ECO_VARS := $(GRT_VARS) CTS_BUFFERS CTS_LEAF_BUFFER ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE ECO_WIRE_BUFFER CLOCK_SLEW_LIMIT PIN_HALO
-$(eval $(call stage,5_4_eco,$(OUT)/5_3_antenna.odb $(OUT)/5_3_antenna_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
-$(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.digest
-	ECO_INPUT=5_3_antenna ECO_OUTPUT=5_4_eco $(ROUTE_OPENROAD) -log $(OUT)/5_4_eco.log flow/eco.tcl
+define eco_round
+$$(eval $$(call stage,$(2),$(OUT)/$(1).odb $(OUT)/$(1)_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
+$(OUT)/$(2).odb: $(OUT)/$(2).digest
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) $$(ROUTE_OPENROAD) -log $(OUT)/$(2).log flow/eco.tcl
+endef
+$(eval $(call eco_round,5_3_antenna,5_4_eco))
 
 $(eval $(call stage,5_4_extract,$(OUT)/5_4_eco.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
 $(OUT)/5_4_eco_slow.spef: $(OUT)/5_4_extract.digest
 	EXTRACT=5_4_eco $(ROUTE_OPENROAD) -log $(OUT)/5_4_extract.log flow/extract.tcl
 
-$(eval $(call stage,5_5_eco,$(OUT)/5_4_eco.odb $(OUT)/5_4_eco_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
-$(OUT)/5_5_eco.odb: $(OUT)/5_5_eco.digest
-	ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(ROUTE_OPENROAD) -log $(OUT)/5_5_eco.log flow/eco.tcl
+$(eval $(call eco_round,5_4_eco,5_5_eco))
 
 $(eval $(call stage,5_5_extract,$(OUT)/5_5_eco.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
 $(OUT)/5_5_eco_slow.spef: $(OUT)/5_5_extract.digest
