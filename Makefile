@@ -176,7 +176,7 @@ $(OUT)/5_3_antenna_slow.spef: $(OUT)/5_3_extract.digest
 	EXTRACT=5_3_antenna $(ROUTE_OPENROAD) -log $(OUT)/5_3_extract.log flow/extract.tcl
 
 # two rounds of repair on the extracted wires, each judged on the wires that the round before routed
-ECO_VARS := $(GRT_VARS) CTS_BUFFERS CTS_LEAF_BUFFER ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE ECO_WIRE_BUFFER CLOCK_SLEW_LIMIT PIN_HALO
+ECO_VARS := $(GRT_VARS) CTS_BUFFERS CTS_LEAF_BUFFER ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_SETUP_MARGIN ECO_DONT_USE ECO_WEAK_SLEW ECO_WIRE_BUFFER CLOCK_SLEW_LIMIT PIN_HALO
 define eco_round
 $$(eval $$(call stage,$(2),$(OUT)/$(1).odb $(OUT)/$(1)_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/eco.tcl,$(ECO_VARS)))
 $(OUT)/$(2).odb: $(OUT)/$(2).digest

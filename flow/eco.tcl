@@ -143,6 +143,24 @@ proc repair_clock_slew {limit} {
   puts "clock slew: $resized buffers sized up, $inserted leaf buffers added"
 }
 
+# Placement and repair left sg13g2_buf_1 and sg13g2_buf_2 on nets that route round a strip, at up to
+# 1.25 ns of slew on 0.24 pF. The timing repair times a net again on its Steiner tree as soon as it
+# resizes a cell on it, so it took such paths as met. A weak buffer whose extracted slew exceeds the
+# limit is therefore sized up first; a resize outside the repair keeps the extracted wires.
+proc size_up_weak_buffers {limit} {
+  set resized 0
+  foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_buf_1 || ref_name == sg13g2_buf_2"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set slew [get_property $output slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    replace_cell $cell [expr {$slew > 2 * $limit ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    incr resized
+  }
+  puts "weak buffers: $resized sized up"
+}
+
 record_connections
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
@@ -166,6 +184,7 @@ report_corner_slack routed
 # 1.1 to 1.7 ns. Both are kept out of the electrical and setup repair.
 set eco_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 set_dont_use $eco_dont_use
+size_up_weak_buffers $::env(ECO_WEAK_SLEW)
 repair_electrical -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_electrical_misses $::env(ECO_WIRE_BUFFER)
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT)
