@@ -342,6 +342,10 @@ which is a third to a half of the routed length for a net round a strip (0.09 pF
 extracted on a net of shaft 4's angle clock), and a net is estimated again as soon as a cell on it
 is resized, so the first round takes as met some paths that its route misses and the second round
 repairs them on their extracted wires.
+Each round first sizes up every sg13g2_buf_1 and sg13g2_buf_2 whose output slew on the extracted
+wires exceeds 0.5 ns at the slow corner, to sg13g2_buf_4 or, above 1 ns, sg13g2_buf_8. Placement
+and repair left such buffers on nets round a strip, and a resize outside the repair keeps the
+extracted wires, while the repair itself would time the net on its tree after resizing.
 sg13g2_buf_1, sg13g2_buf_2 and the delay cells are barred from the electrical and setup repair of
 the ECO and freed again for hold. A net that repair_design leaves over its slew or capacitance limit
 gets an sg13g2_buf_8 halfway along, or beside its driver where halfway lies in a strip. A clock

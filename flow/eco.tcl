@@ -173,10 +173,13 @@ lift_fillers
 # on its Steiner tree. Without it such a net was timed as bare pins (EST-0027), and rebuffering a long
 # net failed (RSZ-0075). A net is estimated again as soon as a cell on it is resized, and the tree of a
 # net round a strip is a third to a half of its routed length, so a second round judges the first.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $out ${input}_$corner.spef]
+proc read_extracted {input} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::out ${input}_$corner.spef]
+  }
 }
+read_extracted $input
 report_corner_slack routed
 
 # A new net is timed on its Steiner tree, which misses the detour round a strip, and the repair took
@@ -185,6 +188,9 @@ report_corner_slack routed
 set eco_dont_use [get_lib_cells $::env(ECO_DONT_USE)]
 set_dont_use $eco_dont_use
 size_up_weak_buffers $::env(ECO_WEAK_SLEW)
+# the resized buffers leave the repair's parasitics out of date (EST-0104); their wires are unchanged
+read_extracted $input
+report_corner_slack weak_buffers
 repair_electrical -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_electrical_misses $::env(ECO_WIRE_BUFFER)
 repair_clock_slew $::env(CLOCK_SLEW_LIMIT)
