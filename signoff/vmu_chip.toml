@@ -1,6 +1,6 @@
 include = "signoff/vmu_chip.limits.toml"
 design = "design.json"
-patience = 4
+patience = 6
 
 [files]
 synth = "build/vmu_chip/1_synth.v"
