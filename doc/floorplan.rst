@@ -355,8 +355,8 @@ shift constraints with the parasitics extracted after the second round, repairs 
 0.04 ns margin, and routes the changed nets again. The SPI flops' paths into clk registers lose more
 hold between placement and the routed wires than the margin of the shift hold repair before routing.
 
-The table gives the worst slack at each step of run r06. Setup is given at the slow corner, where
-it binds (the fast corner has more than 4.1 ns everywhere).
+The table gives the worst slack at each step of run r07. Setup is given at the slow corner, where
+it binds (the fast corner has more than 4.5 ns everywhere).
 
 ======================================== =========== ========== =========== ===========
 Step                                     Setup WNS   Setup TNS  Hold WNS    Hold WNS
@@ -366,18 +366,22 @@ Repair after the clock tree              +0.33       0          +0.05       +0.0
 Global route                             -0.78       -25.5      -0.29       -0.22
 Global route, repaired                   -0.09       -0.79      -0.02       -0.14
 Detailed route, extracted                -1.19       -53.2      -0.10       -0.06
-Final, after the extracted-wire repairs  -0.19       -3.10      +0.04       +0.04
+First round, weak buffers sized up       -0.40       -3.95      -0.08       -0.00
+First round, extracted                   -0.32       -7.37      +0.01       -0.05
+Second round, extracted                  +0.11       0          +0.04       +0.03
+Final, after the shift hold repair       +0.10       0          +0.04       +0.04
 ======================================== =========== ========== =========== ===========
 
 The global route ends without overflow after six extra iterations, with 5.54 m of wire. The
 detailed router ends with no marker, and the antenna check is clean after each routing step.
 
-The paths that still miss run into the angle clocks of engine 1 and inside the FFT butterfly. The
-placer splits each angle clock of engine 1 between channels R and F, across u_rev0 and u_rev1, and
-the butterfly between channels F and A. Placement regions that held them together were tried (the
-butterfly alone, the whole FFT, the angle clocks of each engine in a band, and both), and each
-either did not remove its overflow at global route or lengthened the wire by a fifth, because a
-region keeps every other cell out of its area.
+Most of the detailed route's loss lies in the angle clocks of engine 1 and inside the FFT
+butterfly. The placer splits each angle clock of engine 1 between channels R and F, across u_rev0
+and u_rev1, and the butterfly between channels F and A, so their nets go round the strips through
+the spine. Placement regions that held them together were tried (the butterfly alone, the whole
+FFT, the angle clocks of each engine in a band, and both), and each either did not remove its
+overflow at global route or lengthened the wire by a fifth, because a region keeps every other
+cell out of its area. The two ECO rounds recover that loss on the extracted wires instead.
 
 Fill and GDS
 ~~~~~~~~~~~~
@@ -396,11 +400,11 @@ kit's metal fill left Metal2 to Metal4 under the 25% local density (M2Fil.h to M
 windows of 800 um over the routed core. Each square sits in the middle of its pitch, so that the
 0.42 um to the routed metal (MxFil.c) and between squares is met exactly, and every fill origin is
 fixed on the 5 nm grid; an automatic origin put squares off the grid beside the seal ring's 45
-degree corners. In run r06 the kit's deck found no marker in this fill. Activ and GatPoly are filled by a script of our own
+degree corners. In runs r06 and r07 the kit's deck found no marker in this fill. Activ and GatPoly are filled by a script of our own
 that works in tiles and threads, where the kit's runs flat over the whole die. It draws the kit's
 shapes with the kit's keep-outs, with the GatPoly bars at 7.5 um rather than 10 um across, since
 the kit's pitch leaves GatPoly under its 15% minimum on this die.
 
-In run r06 the kit's density rules, global and in windows (M2Fil.h to M4Fil.h included), found
+In runs r06 and r07 the kit's density rules, global and in windows (M2Fil.h to M4Fil.h included), found
 no marker in the final GDS. The kit's metal fill alone had left Metal2 to Metal4 at 18.5% to 24.9%
 in 800 um windows over the routed core, against a minimum of 25%.

@@ -79,14 +79,10 @@ The manifest names the commit that ``make handoff`` ran from and says
 the content of its inputs changes, so the views of a clean checkout belong to
 that commit. Nothing under ``build/`` is committed.
 
-``make handoff`` has not yet been run on a final database. Its recipe was run
-on the routed database before the last repairs (``5_3_antenna.odb``) with that
-database's extracted SPEF, timing models written from the placed database and
-a GDS streamed from the placed database with seal ring and metal fill. The
-chain listing matched the stitching record, the worst setup and hold slack at
-the slow and fast corners equalled the flow's own figures on the same SPEF,
-and the reads failed on
-truncated copies of the GDS, LEF, Liberty, SPEF and both netlists.
+In run r07 ``make handoff`` ran on the final database of a build from an
+empty build folder (manifest at 0c0e0ca, tree clean) and wrote and read back
+its 14 files. The chain listing matched the stitching record, and each timing
+view was read with the netlist by OpenSTA at its own corner.
 
 
 Pads and power
@@ -198,7 +194,8 @@ The result stays until the next pass starts or the chip reset. In the bench a
 pass took 5,147 clk cycles (44.7 us at 115.2 MHz) from the last rising edge of
 spi_sck in the start frame to the rise of bist_done, of which 5,120 are March
 operations (ten at each of 512 addresses). The limit is that of the interface
-specification.
+specification. In run r07 the sign-off's gate-level simulation ran the
+bench's BIST test on the final netlist from four seeds, and every run passed.
 
 A failure names the macro by its bit in BIST_RESULT.
 

@@ -74,10 +74,20 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,130,288, 61.0% of the free core (52.9% at the floorplan)
+   * - r07_release
+     - 0543e18
+     - rebuilt from an empty build folder in a fresh clone; two ECO rounds, GDS, views, whole sign-off recorded, hand-off
+     - +0.104
+     - 0.000
+     - +0.042 (slow), +0.040 (fast); shift +0.039 (fast)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,137,930, 61.5% of the free core (52.9% at the floorplan)
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
 `r03_full_signoff <r03_full_signoff/record.rst>`_,
 `r04_signoff <r04_signoff/record.rst>`_,
 `r05_signoff <r05_signoff/record.rst>`_,
-`r06_closure <r06_closure/record.rst>`_.
+`r06_closure <r06_closure/record.rst>`_,
+`r07_release <r07_release/record.rst>`_.
