@@ -78,6 +78,8 @@ PLACE_DENSITY := 0.62
 # remove its overflow.
 CHANNEL_F_REGION :=
 TIMING_DRIVEN := 1
+# rows over which a macro's read-data registers are dealt, beyond its pin halo
+READ_REGISTER_ROWS := 3
 SETUP_DERATE  := 0.05
 
 # corners for the clock tree, repair and routing

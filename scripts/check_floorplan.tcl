@@ -305,6 +305,41 @@ dict for {channel faces} $channels {
   }
 }
 
+# read data: every A_DOUT bit on a net of its own to one register's D pin, beside its pin
+set reach 50.0
+foreach inst $strips {
+  set bits 0
+  set loose 0
+  set far 0
+  set farthest 0.0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    incr bits
+    set loads {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend loads $other
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" || ![[[$load getInst] getMaster] isSequential]} {
+      incr loose
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$load getAvgXY] found d_x d_y
+    set distance [um [expr {abs($d_x - $pin_x) + abs($d_y - $pin_y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $reach} {
+      incr far
+    }
+  }
+  judge [expr {$bits == 64 && $loose == 0 && $far == 0}] [format "%s read data: %d bits, %d not straight into a register, %d registers over %.0f um from the pin (farthest %.1f um)" \
+    [lindex [split [$inst getName] /] end-1] $bits $loose $far $reach $farthest]
+}
+
 # routing layers: signals on Metal1 to Metal5, TopMetal1 and TopMetal2 for supplies only
 set high {}
 foreach net [$block getNets] {
