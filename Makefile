@@ -194,7 +194,7 @@ $(eval $(call stage,5_5_extract,$(OUT)/5_5_eco.odb $(SDC) $(CORNER_LIBS) flow/co
 $(OUT)/5_5_eco_slow.spef: $(OUT)/5_5_extract.digest
 	EXTRACT=5_5_eco $(ROUTE_OPENROAD) -log $(OUT)/5_5_extract.log flow/extract.tcl
 
-$(eval $(call stage,5_6_shift_eco,$(OUT)/5_5_eco.odb $(OUT)/5_5_eco_slow.spef $(SHIFT_SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/shift_eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS))
+$(eval $(call stage,5_6_shift_eco,$(OUT)/5_5_eco.odb $(OUT)/5_5_eco_slow.spef $(SHIFT_SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/shift_eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_WIRE_BUFFER))
 $(OUT)/5_6_shift_eco.odb: $(OUT)/5_6_shift_eco.digest
 	$(ROUTE_OPENROAD) -log $(OUT)/5_6_shift_eco.log flow/shift_eco.tcl
 

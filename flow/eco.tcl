@@ -13,12 +13,6 @@ set block [ord::get_db_block]
 # data must land in its register.
 proc buffer_electrical_misses {buffer} {
   set block [ord::get_db_block]
-  set report [file join $::out $::output.misses.rpt]
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set file [open $report]
-  set lines [split [read $file] \n]
-  close $file
-
   set blocked {}
   set halo [dbu $::env(PIN_HALO)]
   foreach inst [$block getInsts] {
@@ -29,15 +23,8 @@ proc buffer_electrical_misses {buffer} {
   }
 
   set nets {}
-  foreach line $lines {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set sta_net [get_nets -of_objects $pin]
+  foreach name [electrical_miss_pins [file join $::out $::output.misses.rpt]] {
+    set sta_net [get_nets -of_objects [get_pins $name]]
     set net [sta::sta_to_db_net $sta_net]
     if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
       continue
@@ -167,18 +154,8 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 global_route -start_incremental
 lift_fillers
 
-# The global route's estimates miss the detours of nets between channels, which must reach the
-# spine to cross a strip, so a last repair works from the extracted wires. The placement estimate
-# comes first and the extracted wires then replace it, so that a net which the repair changes is timed
-# on its Steiner tree. Without it such a net was timed as bare pins (EST-0027), and rebuffering a long
-# net failed (RSZ-0075). A net is estimated again as soon as a cell on it is resized, and the tree of a
-# net round a strip is a third to a half of its routed length, so a second round judges the first.
-proc read_extracted {input} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::out ${input}_$corner.spef]
-  }
-}
+# A net is estimated again as soon as a cell on it is resized, and the tree of a net round a strip
+# is a third to a half of its routed length, so a second round judges the first.
 read_extracted $input
 report_corner_slack routed
 

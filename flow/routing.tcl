@@ -192,3 +192,84 @@ proc route_changes {stage} {
   global_connect
   report_design_area
 }
+
+# The global route's estimates miss the detours of nets between channels, which must reach the
+# spine to cross a strip, so the repairs after routing work from the extracted wires. The placement
+# estimate comes first and the extracted wires then replace it, so that a net which a repair changes
+# is timed on its Steiner tree. Without it such a net was timed as bare pins (EST-0027), and
+# rebuffering a long net failed (RSZ-0075).
+proc read_extracted {input} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::out ${input}_$corner.spef]
+  }
+}
+
+# core pins over their slew or capacitance limit, from the checker's own report
+proc electrical_miss_pins {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne "" && $name ni $pins} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+
+# A logic cell that drives its routed net slower than the limit is sized up to the next drive of
+# its function, or gets a strong buffer beside it where it has no larger drive (sg13g2_xnor2_1). Either
+# way the long wire keeps its extracted length, which a buffer halfway along would not, so the net
+# cannot come out of the route longer than the repair saw it.
+proc size_up_slow_drivers {report} {
+  set nets {}
+  foreach name [electrical_miss_pins $report] {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set resized {}
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set db_master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[$db_master isPad] || [$db_master isBlock] || ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> function drive]} {
+      continue
+    }
+    set next {}
+    foreach lib_cell [get_lib_cells -quiet */${function}_*] {
+      set candidate [get_name $lib_cell]
+      if {[regexp "^${function}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive && ![get_property $lib_cell dont_use]
+          && ($next eq {} || $size < [lindex $next 0])} {
+        set next [list $size $candidate]
+      }
+    }
+    lappend resized [get_full_name $cell]
+    if {$next ne {}} {
+      replace_cell $cell [lindex $next 1]
+      puts "slow driver [get_full_name $cell]: $master to [lindex $next 1]"
+      continue
+    }
+    set location [[sta::sta_to_db_inst $cell] getLocation]
+    insert_buffer -net $name -buffer_cell $::env(ECO_WIRE_BUFFER) \
+      -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+      -buffer_name eco_driver_buffer -net_name eco_driver_net
+    puts "slow driver [get_full_name $cell]: $master, the largest, gets $::env(ECO_WIRE_BUFFER) beside it"
+  }
+  puts "slow drivers: [llength $resized] sized up or buffered"
+}

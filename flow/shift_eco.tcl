@@ -16,12 +16,15 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 global_route -start_incremental
 lift_fillers
 
-# placement estimate for the nets that the repair changes, extracted wires for the rest
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $out 5_5_eco_$corner.spef]
-}
+read_extracted 5_5_eco
 report_corner_slack shift_routed
+
+# The last functional round times the nets that it changes on their Steiner trees, and a few come
+# out of the route over their slew limit. Their drivers are sized up or buffered here, on the
+# extracted wires. A buffered net keeps only part of its extracted wire and times faster than it
+# will route, which errs on the safe side for the hold repair.
+size_up_slow_drivers [file join $out 5_6_shift_eco.slow_drivers.rpt]
+read_extracted 5_5_eco
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(MAX_BUFFER_PERCENT)
 detailed_placement
