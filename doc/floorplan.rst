@@ -243,6 +243,20 @@ Within a chain the falling-edge flops of the SPI domain come first, at the scan 
 lockup latch is needed, and a flop that takes its data straight from a pad, a tie cell or a flop
 on another clock net is never the last of a chain. scan_en drives every scan enable.
 
+Read-data registers
+-------------------
+
+Each wrapper's 64 A_DOUT bits land in their read-data registers with no cell between, and those
+registers are placed at the pins. After global placement every register is moved under its own pin,
+into one of the three rows just beyond the 20 um pin halo, bit by bit in pin order across the three
+rows, since the pins stand 11.2 to 12.1 um apart and a scan flop is 16.8 um wide. The registers
+are then fixed, the legalizer moves the cells that they cover, and their A_DOUT nets are marked
+dont_touch, so no repair buffers them. Each register's D pin lies within 39 um of its A_DOUT pin,
+and the net stays well under the macro's 64 fF. Left to the placer, a third of the registers had
+drifted toward their loads, some across a strip, and the repair had buffered 79 of the 704 nets.
+Fixing the registers before global placement instead crowded the pin edges, and the hold repair
+at global route, which reroutes every net it changes, stalled there.
+
 Checks
 ------
 
@@ -253,7 +267,7 @@ Metal5, every pad on its side with the supply pairs and reserved sites as tabled
 every two pads, each strip in its planned orientation with its pin edge on a clear channel, no
 signal above Metal5, and, once stitched, six chains from adc_sd[0] to adc_sd[5] to their output
 pads within 5% of each other, holding every scan flop, with every scan enable driven from scan_en.
-It also reports the cells of the database it reads as a share of the free core, split into the
+It also holds every A_DOUT net to a single register D pin within 50 um of its pin. It reports the cells of the database it reads as a share of the free core, split into the
 clock tree, hold buffers, repair buffers, antenna diodes and the rest (resized cells), with fill
 and decap cells left out. That figure is reported, not judged, because the tree and the repairs
 add cells that the target does not count.
@@ -352,7 +366,9 @@ gets an sg13g2_buf_8 halfway along, or beside its driver where halfway lies in a
 buffer whose sink slew exceeds 0.17 ns at the slow corner is sized up, and a register that hangs on a
 trunk net already driven by sg13g2_buf_16 gets a leaf buffer of its own. A last step then reads the
 shift constraints with the parasitics extracted after the second round, repairs hold with the same
-0.04 ns margin, and routes the changed nets again. The SPI flops' paths into clk registers lose more
+0.04 ns margin, and routes the changed nets again. Before that repair it sizes up the driver of each
+net that the second round left over its slew or capacitance limit, or puts an sg13g2_buf_8 beside a
+driver that has no larger size, so that the long wire keeps its extracted length. The SPI flops' paths into clk registers lose more
 hold between placement and the routed wires than the margin of the shift hold repair before routing.
 
 The table gives the worst slack at each step of run r07. Setup is given at the slow corner, where
