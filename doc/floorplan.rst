@@ -364,12 +364,17 @@ sg13g2_buf_1, sg13g2_buf_2 and the delay cells are barred from the electrical an
 the ECO and freed again for hold. A net that repair_design leaves over its slew or capacitance limit
 gets an sg13g2_buf_8 halfway along, or beside its driver where halfway lies in a strip. A clock
 buffer whose sink slew exceeds 0.17 ns at the slow corner is sized up, and a register that hangs on a
-trunk net already driven by sg13g2_buf_16 gets a leaf buffer of its own. A last step then reads the
-shift constraints with the parasitics extracted after the second round, repairs hold with the same
-0.04 ns margin, and routes the changed nets again. Before that repair it sizes up the driver of each
-net that the second round left over its slew or capacitance limit, or puts an sg13g2_buf_8 beside a
-driver that has no larger size, so that the long wire keeps its extracted length. The SPI flops' paths into clk registers lose more
-hold between placement and the routed wires than the margin of the shift hold repair before routing.
+trunk net already driven by sg13g2_buf_16 gets a leaf buffer of its own.
+
+The second round still times the nets that it changes on their Steiner trees, so a resize step
+follows it on its extracted wires and makes no change that would need a new estimate. Every cell
+on a path within 0.05 ns of the setup limit whose output slew exceeds 0.3 ns at the slow corner
+goes up one drive of its function, and the driver of each net still over its slew or capacitance
+limit is sized up, or gets an sg13g2_buf_8 beside it where it has no larger size, so that the long
+wire keeps its extracted length. A last step then reads the shift constraints with the parasitics
+extracted after the resize step, repairs hold with the same 0.04 ns margin, and routes the changed
+nets again. The SPI flops' paths into clk registers lose more hold between placement and the routed
+wires than the margin of the shift hold repair before routing.
 
 The table gives the worst slack at each step of run r07. Setup is given at the slow corner, where
 it binds (the fast corner has more than 4.5 ns everywhere).

@@ -129,6 +129,7 @@ or OPEN. On 8 threads the flow takes about two hours and the sign-off run about 
 | `make reset-sim` | four-state reset simulation of the RTL and the netlist (Icarus) |
 | `make check-pad-em` | supply pad currents against the technology's DC current densities |
 | `make eco` | routed database after the two repair rounds on the extracted wires |
+| `make resize_eco` | routed database after the resize step on the second round's extracted wires |
 | `make shift_eco` | routed database after the shift-mode hold ECO on extracted wires |
 | `make views` | routed, filled GDS with seal ring and the hand-off views in build/vmu_chip/views/ |
 | `make signoff` | all of the above and the whole sign-off |
