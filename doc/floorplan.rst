@@ -307,17 +307,19 @@ wires sizes up a clock buffer whose sink slew exceeds 0.17 ns at the slow corner
 the typical one.
 
 ====================================== ======================== ========================
-Clock tree (extracted, final database) Slow corner              Fast corner
+Clock tree (extracted, run r03)        Slow corner              Fast corner
 ====================================== ======================== ========================
 Register latency, min / mean / max     2.75 / 2.95 / 3.29 ns    1.21 / 1.31 / 1.51 ns
 Macro clock pins (A_CLK)               2.47 to 2.70 ns          1.08 to 1.21 ns
 SPI registers, mean / max              1.27 / 1.97 ns           0.52 / 0.82 ns
 ====================================== ======================== ========================
 
-The tree for clk has 8,368 register clock pins in 1,272 clusters and 1,787 buffers, 15 or 16 from
-the pad to any register. The SPI tree has 158 registers and 41 buffers in three levels. The memory
-clock leads the mean register clock by 0.25 to 0.48 ns at the slow corner and by 0.10 to 0.23 ns at
-the fast one.
+In run r03 the tree for clk had 8,368 register clock pins in 1,272 clusters and 1,787 buffers, 15
+or 16 from the pad to any register. The SPI tree had 158 registers and 41 buffers in three levels. The memory
+clock led the mean register clock by 0.25 to 0.48 ns at the slow corner and by 0.10 to 0.23 ns at
+the fast one. The sign-off of run r08 measures a mean register clock arrival of 3.48 ns at the slow
+corner, 2.20 ns at the typical and 1.50 ns at the fast one, and a worst clock slew of 127.8 ps at
+the typical corner.
 
 In shift mode clk reaches the SPI registers through the mux, whose input hangs on the trunk ahead
 of the register tree's leaves. Those registers then launch early into the clk registers, on paths
@@ -376,24 +378,25 @@ extracted after the resize step, repairs hold with the same 0.04 ns margin, and 
 nets again. The SPI flops' paths into clk registers lose more hold between placement and the routed
 wires than the margin of the shift hold repair before routing.
 
-The table gives the worst slack at each step of run r07. Setup is given at the slow corner, where
-it binds (the fast corner has more than 4.5 ns everywhere).
+The table gives the worst slack at each step of run r08. Setup is given at the slow corner, where
+it binds (the fast corner has more than 4.3 ns everywhere).
 
 ======================================== =========== ========== =========== ===========
 Step                                     Setup WNS   Setup TNS  Hold WNS    Hold WNS
                                          slow (ns)   slow (ns)  slow (ns)   fast (ns)
 ======================================== =========== ========== =========== ===========
-Repair after the clock tree              +0.33       0          +0.05       +0.04
-Global route                             -0.78       -25.5      -0.29       -0.22
-Global route, repaired                   -0.09       -0.79      -0.02       -0.14
-Detailed route, extracted                -1.19       -53.2      -0.10       -0.06
-First round, weak buffers sized up       -0.40       -3.95      -0.08       -0.00
-First round, extracted                   -0.32       -7.37      +0.01       -0.05
-Second round, extracted                  +0.11       0          +0.04       +0.03
-Final, after the shift hold repair       +0.10       0          +0.04       +0.04
+Repair after the clock tree              +0.33       0          +0.04       +0.03
+Global route                             -1.27       -40.8      -0.22       -0.22
+Global route, repaired                   -0.05       -0.17      +0.04       -0.03
+Detailed route, extracted                -2.20       -145.1     -0.23       -0.08
+First round, weak buffers sized up       -2.07       -66.3      -0.17       -0.07
+First round, extracted                   -0.16       -0.86      +0.04       -0.10
+Second round, extracted                  -0.13       -0.67      +0.04       +0.01
+Resize step, extracted                   +0.06       0          +0.04       +0.01
+Final, after the shift hold repair       +0.06       0          +0.04       +0.04
 ======================================== =========== ========== =========== ===========
 
-The global route ends without overflow after six extra iterations, with 5.54 m of wire. The
+The global route ends without overflow after seven extra iterations, with 5.61 m of wire. The
 detailed router ends with no marker, and the antenna check is clean after each routing step.
 
 Most of the detailed route's loss lies in the angle clocks of engine 1 and inside the FFT
@@ -421,11 +424,11 @@ kit's metal fill left Metal2 to Metal4 under the 25% local density (M2Fil.h to M
 windows of 800 um over the routed core. Each square sits in the middle of its pitch, so that the
 0.42 um to the routed metal (MxFil.c) and between squares is met exactly, and every fill origin is
 fixed on the 5 nm grid; an automatic origin put squares off the grid beside the seal ring's 45
-degree corners. In runs r06 and r07 the kit's deck found no marker in this fill. Activ and GatPoly are filled by a script of our own
+degree corners. In runs r06 to r08 the kit's deck found no marker in this fill. Activ and GatPoly are filled by a script of our own
 that works in tiles and threads, where the kit's runs flat over the whole die. It draws the kit's
 shapes with the kit's keep-outs, with the GatPoly bars at 7.5 um rather than 10 um across, since
 the kit's pitch leaves GatPoly under its 15% minimum on this die.
 
-In runs r06 and r07 the kit's density rules, global and in windows (M2Fil.h to M4Fil.h included), found
+In runs r06 to r08 the kit's density rules, global and in windows (M2Fil.h to M4Fil.h included), found
 no marker in the final GDS. The kit's metal fill alone had left Metal2 to Metal4 at 18.5% to 24.9%
 in 800 um windows over the routed core, against a minimum of 25%.

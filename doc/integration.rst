@@ -79,8 +79,8 @@ The manifest names the commit that ``make handoff`` ran from and says
 the content of its inputs changes, so the views of a clean checkout belong to
 that commit. Nothing under ``build/`` is committed.
 
-In run r07 ``make handoff`` ran on the final database of a build from an
-empty build folder (manifest at 0c0e0ca, tree clean) and wrote and read back
+In run r08 ``make handoff`` ran on the final database of a build from an
+empty build folder (manifest at fd430be, tree clean) and wrote and read back
 its 14 files. The chain listing matched the stitching record, and each timing
 view was read with the netlist by OpenSTA at its own corner.
 
@@ -194,7 +194,7 @@ The result stays until the next pass starts or the chip reset. In the bench a
 pass took 5,147 clk cycles (44.7 us at 115.2 MHz) from the last rising edge of
 spi_sck in the start frame to the rise of bist_done, of which 5,120 are March
 operations (ten at each of 512 addresses). The limit is that of the interface
-specification. In run r07 the sign-off's gate-level simulation ran the
+specification. In run r08 the sign-off's gate-level simulation ran the
 bench's BIST test on the final netlist from four seeds, and every run passed.
 
 A failure names the macro by its bit in BIST_RESULT.

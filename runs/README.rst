@@ -83,6 +83,24 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,137,930, 61.5% of the free core (52.9% at the floorplan)
+   * - r08 trial: read registers fixed before global placement
+     - 6693f5d with the registers placed before global placement (not committed)
+     - global route; stopped in its hold repair after 30 min
+     - -2.338 (global-route estimate), -0.284 after its setup repair
+     - -106.815 (estimate)
+     - -0.407 (slow, estimate); not repaired
+     - 0 (first global route)
+     - not run
+     - not recorded
+   * - r08_signoff
+     - fd430be (flow of 71857b6)
+     - rebuilt from an empty build folder in a fresh clone; read registers at the pins, two ECO rounds and a resize step, GDS, views, whole sign-off recorded (SIGNOFF PASS), hand-off
+     - +0.059
+     - 0.000
+     - +0.041 (slow), +0.041 (fast); shift +0.040 (typical)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,137,041, 61.4% of the free core (52.9% at the floorplan)
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -90,4 +108,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r04_signoff <r04_signoff/record.rst>`_,
 `r05_signoff <r05_signoff/record.rst>`_,
 `r06_closure <r06_closure/record.rst>`_,
-`r07_release <r07_release/record.rst>`_.
+`r07_release <r07_release/record.rst>`_,
+`r08_signoff <r08_signoff/record.rst>`_ (with its trial).
