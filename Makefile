@@ -40,8 +40,9 @@ reports: $(OUT)/3_4_reports.done
 ci-flow: $(OUT)/3_3_place.odb $(OUT)/3_2_checks.done
 
 CHECK_DB ?= $(OUT)/3_3_place.odb
+CHECK_SPEF ?=
 check-floorplan: $(CHECK_DB)
-	CHECK_DB=$(CHECK_DB) $(OPENROAD) -log $(OUT)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) $(OPENROAD) -log $(OUT)/check_floorplan.log scripts/check_floorplan.tcl
 
 # Each checkpoint depends on the digest of its inputs (files and settings) alone. The digest file is
 # rewritten only when that digest changes, so a stage reruns on new content and never on a new date.
@@ -281,14 +282,29 @@ check-pad-em:
 	EM_DB="$(EM_DB)" IR_DIR=$(IR_DIR) POWER_DIR=$(POWER_DIR) EM_OUT=$(EM_OUT) EM_SCALE=$(EM_SCALE) \
 	  $(OPENROAD) -log $(EM_OUT)/check_pad_em.log scripts/check_pad_em.tcl
 
+# clock insertion delay and skew of the routed tree, one corner a session (slow or fast)
+CLOCK_DB     ?= $(OUT)/6_final.odb
+CLOCK_CORNER ?= slow
+CLOCK_SPEF   ?= $(basename $(CLOCK_DB))_$(CLOCK_CORNER).spef
+CLOCK_SDC    ?= $(FUNC_SDC)
+CLOCK_OUT    ?= build/clock_tree
+
+.PHONY: clock-tree
+clock-tree:
+	@mkdir -p $(CLOCK_OUT)
+	CLOCK_DB="$(CLOCK_DB)" CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SPEF="$(CLOCK_SPEF)" CLOCK_SDC="$(CLOCK_SDC)" CLOCK_OUT=$(CLOCK_OUT) \
+	  $(OPENROAD) -log $(CLOCK_OUT)/clock_tree_$(CLOCK_CORNER).log scripts/clock_tree.tcl
+
 # the whole sign-off: the design to GDS and views, the sign-off command on the final files, and the
 # project's own checks of what the command does not measure
 .PHONY: signoff
 signoff: $(OUT)/6_views.done
 	signoff run signoff/vmu_chip.toml --record || true
-	$(MAKE) check-floorplan CHECK_DB=$(OUT)/6_final.odb
+	$(MAKE) check-floorplan CHECK_DB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final_slow.spef
 	$(MAKE) scan-sim SIM_DB=$(OUT)/6_final.odb
 	$(MAKE) reset-sim SIM_DB=$(OUT)/6_final.odb
 	$(MAKE) check-pad-em EM_DB=$(OUT)/6_final.odb
+	$(MAKE) clock-tree CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=slow
+	$(MAKE) clock-tree CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=fast
 	python3 -c 'import json, sys; verdict = json.load(open("build/signoff/vmu_chip/report.json"))["verdict"]; print("sign-off verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
 include flow/handoff.mk

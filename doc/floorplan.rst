@@ -267,7 +267,10 @@ Metal5, every pad on its side with the supply pairs and reserved sites as tabled
 every two pads, each strip in its planned orientation with its pin edge on a clear channel, no
 signal above Metal5, and, once stitched, six chains from adc_sd[0] to adc_sd[5] to their output
 pads within 5% of each other, holding every scan flop, with every scan enable driven from scan_en.
-It also holds every A_DOUT net to a single register D pin within 50 um of its pin. It reports the cells of the database it reads as a share of the free core, split into the
+It also holds every A_DOUT net to a single register D pin within 50 um of its pin, with a load of
+at most 64 fF, where the macro's delay tables end. The load is read from the extracted SPEF that
+``CHECK_SPEF`` names (``make signoff`` gives the final slow-corner SPEF) and estimated from the
+placement otherwise. It reports the cells of the database it reads as a share of the free core, split into the
 clock tree, hold buffers, repair buffers, antenna diodes and the rest (resized cells), with fill
 and decap cells left out. That figure is reported, not judged, because the tree and the repairs
 add cells that the target does not count.

@@ -25,22 +25,12 @@ proc size_up_critical_cells {margin slew_limit} {
       if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock] || [is_flop [$inst getMaster]] || [$inst isFixed]} {
         continue
       }
-      if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> function drive]} {
-        continue
-      }
-      set next {}
-      foreach lib_cell [get_lib_cells -quiet */${function}_*] {
-        set candidate [get_name $lib_cell]
-        if {[regexp "^${function}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive && ![get_property $lib_cell dont_use]
-            && ($next eq {} || $size < [lindex $next 0])} {
-          set next [list $size $candidate]
-        }
-      }
+      set next [next_drive $master]
       if {$next eq {}} {
         continue
       }
-      puts [format "critical %s: %s to %s at %.3f ns" [get_full_name $cell] $master [lindex $next 1] [get_property $pin slew_max]]
-      replace_cell $cell [lindex $next 1]
+      puts [format "critical %s: %s to %s at %.3f ns" [get_full_name $cell] $master $next [get_property $pin slew_max]]
+      replace_cell $cell $next
       lappend resized [get_full_name $cell]
     }
   }

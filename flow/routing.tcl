@@ -223,6 +223,22 @@ proc electrical_miss_pins {report} {
   return $pins
 }
 
+# the next larger drive of a cell's function that may be used, or nothing
+proc next_drive {master} {
+  if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> function drive]} {
+    return {}
+  }
+  set next {}
+  foreach lib_cell [get_lib_cells -quiet */${function}_*] {
+    set candidate [get_name $lib_cell]
+    if {[regexp "^${function}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive && ![get_property $lib_cell dont_use]
+        && ($next eq {} || $size < [lindex $next 0])} {
+      set next [list $size $candidate]
+    }
+  }
+  return [lindex $next 1]
+}
+
 # A logic cell that drives its routed net slower than the limit is sized up to the next drive of
 # its function, or gets a strong buffer beside it where it has no larger drive (sg13g2_xnor2_1). Either
 # way the long wire keeps its extracted length, which a buffer halfway along would not, so the net
@@ -248,21 +264,14 @@ proc size_up_slow_drivers {report} {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     set db_master [[sta::sta_to_db_inst $cell] getMaster]
-    if {[$db_master isPad] || [$db_master isBlock] || ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> function drive]} {
+    if {[$db_master isPad] || [$db_master isBlock] || ![regexp {^sg13g2_.*_[0-9]+$} $master]} {
       continue
     }
-    set next {}
-    foreach lib_cell [get_lib_cells -quiet */${function}_*] {
-      set candidate [get_name $lib_cell]
-      if {[regexp "^${function}_(\[0-9\]+)\$" $candidate -> size] && $size > $drive && ![get_property $lib_cell dont_use]
-          && ($next eq {} || $size < [lindex $next 0])} {
-        set next [list $size $candidate]
-      }
-    }
+    set next [next_drive $master]
     lappend resized [get_full_name $cell]
     if {$next ne {}} {
-      replace_cell $cell [lindex $next 1]
-      puts "slow driver [get_full_name $cell]: $master to [lindex $next 1]"
+      replace_cell $cell $next
+      puts "slow driver [get_full_name $cell]: $master to $next"
       continue
     }
     set location [[sta::sta_to_db_inst $cell] getLocation]

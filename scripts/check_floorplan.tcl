@@ -305,18 +305,40 @@ dict for {channel faces} $channels {
   }
 }
 
-# read data: every A_DOUT bit on a net of its own to one register's D pin, beside its pin
+# read data: every A_DOUT bit on a net of its own to one register's D pin, beside its pin, with
+# no more load than the 64 fF at which the macro's delay tables end. The load is extracted where a
+# SPEF is given, else estimated from the placement.
 set reach 50.0
+set load_limit 64.0
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  set load_source "extracted"
+} else {
+  source flow/common.tcl
+  set_wire_parasitics default
+  estimate_parasitics -placement
+  set load_source "placement estimate"
+}
 foreach inst $strips {
   set bits 0
   set loose 0
   set far 0
   set farthest 0.0
+  set heavy 0
+  set heaviest 0.0
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} {
       continue
     }
     incr bits
+    set load_ff [expr {1e15 * [[get_nets -of_objects [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]] capacitance [sta::cmd_scene] max]}]
+    set heaviest [expr {max($heaviest, $load_ff)}]
+    if {$load_ff > $load_limit} {
+      incr heavy
+    }
     set loads {}
     foreach other [[$iterm getNet] getITerms] {
       if {[$other getInst] ne $inst} {
@@ -336,8 +358,8 @@ foreach inst $strips {
       incr far
     }
   }
-  judge [expr {$bits == 64 && $loose == 0 && $far == 0}] [format "%s read data: %d bits, %d not straight into a register, %d registers over %.0f um from the pin (farthest %.1f um)" \
-    [lindex [split [$inst getName] /] end-1] $bits $loose $far $reach $farthest]
+  judge [expr {$bits == 64 && $loose == 0 && $far == 0 && $heavy == 0}] [format "%s read data: %d bits, %d not straight into a register, %d registers over %.0f um from the pin (farthest %.1f um), %d loads over %.0f fF (heaviest %.1f fF, %s)" \
+    [lindex [split [$inst getName] /] end-1] $bits $loose $far $reach $farthest $heavy $load_limit $heaviest $load_source]
 }
 
 # routing layers: signals on Metal1 to Metal5, TopMetal1 and TopMetal2 for supplies only

@@ -22,6 +22,12 @@ set_load 10.0 [all_outputs]
 set_load 9.0 [get_ports spi_miso]
 # the output pads' own limits lie below the board load; they are held to the board load and its wire
 set_max_capacitance 11.0 [all_outputs]
+# The macros' read data are held to 64 fF, where their delay tables end, since their Liberty limit
+# reads 64 aF. OpenSTA's check reads no limit that is set on a pin, so it is set on the macro cells,
+# whose only outputs are A_DOUT.
+foreach macro [get_cells u_core/u_*/u_macro] {
+  set_max_capacitance 0.064 [$macro cell]
+}
 
 # mode: functional, scan and test logic off
 # test_mode is static and changes only under chip reset
