@@ -307,4 +307,6 @@ signoff: $(OUT)/6_views.done
 	$(MAKE) clock-tree CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=slow
 	$(MAKE) clock-tree CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=fast
 	python3 -c 'import json, sys; verdict = json.load(open("build/signoff/vmu_chip/report.json"))["verdict"]; print("sign-off verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
+	$(MAKE) signoff-eco1
 include flow/handoff.mk
+include eco/eco.mk
