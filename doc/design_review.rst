@@ -7,10 +7,15 @@ in it and worked only from the requirements and the plan. Each finding below
 was shown with a concrete case, and the plan was changed to the fix given.
 Findings R1 to R10 come from the first review. S1 to S4 are the cases of a
 second review that held for the plan. A1 and A2 are later changes of the architecture,
-reviewed in the same way.
+reviewed in the same way. E1 to E8 come from the review of revision 1 (STATUS.LOCKED,
+IRQ_ENABLE bit 11 and ID.REVISION), which was given the requirements, the specification and
+the change alone and worked resets, BIST, W1C races, the irq level and the ID read through
+it. Chip reset, a BIST pass started with shafts locked, W1C races of one cycle either side,
+lock and unlock in one cycle, six shafts locking together, writes above bit 11 and the SPI
+path of a STATUS word were worked through with no fault.
 
 Tests are named by the testbench runs (workload, bist, host, resets, aligned,
-limits), the scan simulation on the netlist and the floorplan
+limits, and locked in revision 1), the scan simulation on the netlist and the floorplan
 check of the placed design.
 
 .. list-table::
@@ -153,3 +158,74 @@ check of the placed design.
      - A shaft locks on its third edge, once two in-range periods agree
        within 25%, with zero slew on its first revolution.
      - limits, glitch shafts scaled to 238 and 292 rev/s, against the model
+   * - E1
+     - A shaft that locks at the clock edge after a PIPE_RESET write takes
+       effect had no defined outcome. The change said both that LOCKED is set
+       on the next edge and that no lock occurs while PIPE_RESET is set.
+     - minor
+     - The pipeline reset reaches the tach unit one cycle after a PIPE_RESET
+       write and two after a BIST_START write. A lock made before then sets
+       LOCKED, and none occurs after. Stated as a request pair in the
+       interface specification.
+     - specification only. The bench keeps the pipeline reset and BIST
+       starts clear of locks, so the boundary is not simulated.
+   * - E2
+     - "Locks on its third edge" is wrong when a measured period disagrees.
+       With periods of 1,000 and 1,400 frames and then 1,450, the shaft locks
+       on its fourth edge, and a model built on the third edge fails.
+     - minor
+     - The specification says the third edge at the earliest, and LOCKED
+       follows the measured-to-locked transition.
+     - limits (shaft 2 locks on its fourth edge, shaft 4 falls back to armed
+       first, shaft 3 relocks after an unlock), locked
+   * - E3
+     - The specification said that the pipeline reset unlocks all shafts, and
+       that an unlock counts and sets UNLOCK, while the interface kept the
+       counters. Both outcomes could be read.
+     - minor
+     - The pipeline reset forces the lock states to unlocked, which is not an
+       unlock. Counters, UNLOCK and LOCKED do not change.
+     - locked (pipeline reset and a BIST pass with all shafts locked)
+   * - E4
+     - irq timing was given only for a rising status bit. A W1C clear, an
+       enable write and a clear that meets a new event were open.
+     - minor
+     - irq is a register loaded in every cycle with the OR of STATUS and
+       IRQ_ENABLE, as in revision 0, so it follows any change one cycle
+       later and can dip for one cycle.
+     - locked (lock to irq in 5 to 11 cycles, enable and clear after 40
+       cycles). The one-cycle dip and the exact cycle after an enable write
+       are not simulated.
+   * - E5
+     - The change added eight registers and said that scan was unchanged, so
+       either the chain lengths change or full scan is broken.
+     - serious
+     - The new registers are scan flops stitched into the nearest chain, with
+       the lengths within 5%, and the scan description is written for the
+       ECO database.
+     - scan simulation and floorplan check on the ECO database
+   * - E6
+     - A revision 0 driver that enables every IRQ_ENABLE bit and clears only
+       the bits it knows leaves irq high after the first lock, and one that
+       compares the whole ID rejects revision 1.
+     - minor
+     - The interface says that the host writes 0 to bits not listed and
+       identifies the part by ID bits 31:0, and gives the ID value of each
+       revision.
+     - no test (a rule for host software)
+   * - E7
+     - A handler that reads the six SHAFT_STATUS words and then clears LOCKED
+       loses a lock that comes between the two.
+     - minor
+     - The interface gives the order: clear LOCKED first, then read
+       SHAFT_STATUS, so a later lock sets LOCKED again.
+     - locked (locks at offsets -2 to +2 cycles from the clear)
+   * - E8
+     - Armed and measured have no time-out, and periods wrap at 2^20 frames,
+       so a shaft that stops while measured and turns again after a whole
+       wrap can lock on its next edge. Revision 1 now raises an interrupt
+       for it.
+     - minor
+     - No change in an ECO. The specification states the limitation in its
+       lock section.
+     - not tested (a wrap takes 2^20 frames, about 1.2e9 cycles)

@@ -8,6 +8,39 @@ holds the pad ring of a 56-lead QFN and the core instance ``u_core``, with the
 ``u_core/u_avg0/u_macro``). The chip is a finished die with seal ring and
 fill. Its integration is at the package and board level.
 
+These notes describe revision 1 of the chip, release 1.2, which is made by a
+functional ECO on the routed database of revision 0 (releases 1.0 and 1.1).
+Revision 1 adds an interrupt for a shaft that locks and a revision field in
+the ID register. Nothing changes for the board: leads, pad cells, board
+timing, loads and supplies are those of revision 0.
+
+
+Changes for the host in revision 1
+==================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Revision 1
+   * - STATUS bit 11, LOCKED (W1C)
+     - set when any shaft's lock state goes from measured to locked
+   * - IRQ_ENABLE bit 11
+     - enables LOCKED into irq
+   * - ID bits 47:40, REVISION
+     - reads 0x01, so ID reads 0x0000_0102_564D_5531 (revision 0: 0x00 and
+       0x0000_0002_564D_5531)
+
+A host that wants to know when the shafts have locked sets IRQ_ENABLE bit 11
+in step 6 of the bring-up below. On each interrupt with LOCKED set, it writes
+1 to STATUS bit 11 first and then reads SHAFT_STATUS 0 to 5, so a shaft that
+locks between the two sets LOCKED again. The host identifies the part by ID
+bits 31:0 and reads LANES and REVISION as fields. A driver written for
+revision 0 that enables every bit of IRQ_ENABLE must clear LOCKED, or irq
+stays high after the first lock. The pipeline reset and a BIST pass leave
+LOCKED as it is, and the chip reset clears it.
+
 
 Hand-off views
 ==============
@@ -131,7 +164,8 @@ Reset and bring-up
    hold bits.
 6. Write IRQ_ENABLE, then write CONTROL with EXP0 and EXP1 and PIPE_RESET 0.
 
-Averaging starts once the tach inputs have locked. The host reads a
+Averaging starts once the tach inputs have locked, which revision 1 reports
+through STATUS.LOCKED. The host reads a
 consistent set by setting HOLD, polling HELD, reading and clearing HOLD again,
 as the interface specification describes.
 
@@ -253,7 +287,12 @@ Scan
 Every register is a scan flip-flop, and the flow stitches the registers into
 six chains after global placement. Chain i enters on adc_sd[i] and leaves
 through the test mux of its output pad. On the last build each chain holds
-1,421 registers (8,526 in all).
+1,421 registers (8,526 in all) in revision 0. Revision 1 adds eight
+registers, which its ECO stitches into the chains nearest to them, so some
+chains grow by a few registers while staying within 5% of each other. The
+table gives revision 0. The lengths of revision 1 come from its own database
+and are listed in its ``vmu_chip_scan_chains.tsv``, and the tester shifts for
+as many cycles as the longest chain holds.
 
 .. list-table::
    :header-rows: 1
@@ -331,12 +370,13 @@ of the pad list:
 1. With rst_n low, raise test_mode, then raise rst_n. test_mode may change
    only while rst_n is low. rst_n stays high during shift and capture, since
    in test mode it resets every register directly.
-2. Shift with scan_en high for 1,421 clk cycles. The scan outputs show the
-   last register of each chain (position 1,421) from the start, and each
-   rising edge of clk moves the next one to the pad.
+2. Shift with scan_en high for as many clk cycles as the longest chain holds
+   (1,421 in revision 0). The scan outputs show the last register of each
+   chain from the start, and each rising edge of clk moves the next one to
+   the pad.
 3. Capture with scan_en low for one clk cycle.
-4. Unload with scan_en high for 1,421 cycles, which loads the next pattern at
-   the same time.
+4. Unload with scan_en high for the same number of cycles, which loads the
+   next pattern at the same time.
 5. To return to function, pull rst_n low, set test_mode to 0 and release
    rst_n, then follow the bring-up sequence.
 

@@ -10,6 +10,11 @@ reset and test controls complete the pins. Timing is given at the package pins.
 The internal behaviour behind these ports is specified in the Wartane-VMU
 Specification.
 
+This document describes revision 1 of the chip, release 1.2. Revision 0,
+releases 1.0 and 1.1, lacks STATUS.LOCKED, bit 11 of IRQ_ENABLE and
+ID.REVISION, and reads 0 in those bits. Pads, board timing and everything
+else are the same in both revisions.
+
 
 Ports
 =====
@@ -724,7 +729,7 @@ counter read returns one value.
    * - 0x0000
      - ID
      - R
-     - 0x0000_0002_564D_5531
+     - 0x0000_0102_564D_5531 (revision 0: 0x0000_0002_564D_5531)
    * - 0x0001
      - CONTROL
      - RW
@@ -779,6 +784,9 @@ counter read returns one value.
    * - ID
      - 39:32
      - LANES (2)
+   * - ID
+     - 47:40
+     - REVISION, 1 (revision 0 reads 0)
    * - RS_CYCLES
      - 47:0
      - cycles in which a resampler pass is in progress
@@ -885,12 +893,29 @@ counter read returns one value.
      - BIST_RUN
      - R
      - a BIST pass is running
+   * - 11
+     - LOCKED
+     - W1C
+     - a shaft has gone from measured to locked (revision 1; revision 0
+       reads 0 and has no enable bit 11)
 
 Writing 1 to a W1C bit clears it. An event in the same cycle as the write
 that clears its bit leaves the bit set. IRQ_ENABLE has the same bit positions,
-and irq is the OR of STATUS and IRQ_ENABLE bit by bit. The bits marked R are
-levels, so an enabled HELD or BIST_DONE keeps irq high until its enable is
-cleared or the level falls.
+and irq is the OR of STATUS and IRQ_ENABLE bit by bit. irq is a register,
+loaded in every cycle, so it follows a change of STATUS or IRQ_ENABLE one
+cycle later, and a clear that meets a new event of another bit of the same
+OR can lower it for one cycle. This is so in both revisions. The bits marked
+R are levels, so an enabled HELD or BIST_DONE keeps irq high until its enable
+is cleared or the level falls.
+
+The host writes 0 to bits that are not listed, which a later revision may
+assign, and identifies the part by ID bits 31:0, with LANES and REVISION read
+as fields. A driver that enables every bit of IRQ_ENABLE must clear LOCKED in
+revision 1, or irq stays high after the first lock.
+
+To learn which shafts have locked, the host writes 1 to STATUS.LOCKED first
+and then reads SHAFT_STATUS 0 to 5. A shaft that locks after the clear sets
+LOCKED again, so no lock goes unreported.
 
 .. list-table:: BIST_RESULT
    :header-rows: 1
@@ -929,7 +954,7 @@ cleared or the level falls.
      - revolutions abandoned for an early edge
 
 The chip reset clears all registers. The pipeline reset clears the lock
-states and keeps the counters and SHAFT_PERIOD.
+states without an unlock event, and keeps the counters and SHAFT_PERIOD.
 
 
 Refused accesses
@@ -1015,6 +1040,14 @@ Requests on one resource
    * - STATUS
      - host clear, status event
      - The event wins, and the bit stays set.
+   * - STATUS.LOCKED
+     - pipeline reset, lock event
+     - The pipeline reset reaches the tach unit one cycle after the
+       CONTROL write that sets PIPE_RESET takes effect, and two cycles after
+       one that sets BIST_START. A lock that the tach unit makes at a clock
+       edge before then sets LOCKED, which the pipeline reset keeps, and the
+       shaft is unlocked at the next edge without an unlock event. No lock
+       occurs while the pipeline reset is set.
 
 The order is free for all other pairs of requests. Host reads have no side
 effects, so the prefetch of an extra word changes nothing but STATUS.ERROR.

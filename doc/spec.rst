@@ -18,6 +18,14 @@ It has full scan and a March C- memory BIST. The ports, the SPI frame and the
 registers are specified in the Wartane-VMU Interface, called the interface
 specification below.
 
+This specification describes revision 1 of the chip, which adds the LOCKED
+status bit, its interrupt enable and the REVISION field of the ID register to
+revision 0. Revision 0 is the chip of releases 1.0 and 1.1. It lacks these
+three fields, reads 0 in their bits, and is otherwise the same. Revision 1 is
+made by a functional ECO on the routed database of revision 0, and its
+registers, pads, timing, BIST and scan are those of revision 0 except where
+stated.
+
 
 Units and pipeline
 ==================
@@ -291,8 +299,9 @@ Lock
 ----
 
 A shaft is unlocked (no time stamp), armed (one edge seen), measured (one
-period in range) or locked. It locks on its third edge, once two periods in
-range agree within 25%. Clamp limits a step to STEP_MIN to STEP_MAX.
+period in range) or locked. It locks at the earliest on its third edge, once
+two periods in range agree within 25%, and later when a measured period
+disagrees or falls out of range. Clamp limits a step to STEP_MIN to STEP_MAX.
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +354,17 @@ pending set is still waiting replaces it.
 The step ramps by D/4,096 per angle from (P + D/2)/64 to about
 (P + 3D/2)/64. Its mean over the revolution is (P + D)/64, the next period
 predicted for a shaft under constant acceleration.
+
+In revision 1 the tach unit registers a lock event for a shaft in the cycle in
+which its lock state goes from measured to locked, the only way into locked.
+A locked shaft that accepts another edge is not an event. The host port sets
+STATUS.LOCKED on the next cycle, so LOCKED reads 1 from one cycle after
+SHAFT_STATUS reads 3. Lock and unlock events of different shafts in one cycle
+set both status bits. Armed and measured have no time-out, and periods are
+taken modulo 2^20 frames (10.49 s), so a shaft that stops while measured and
+turns again after a whole multiple of 2^20 frames plus one agreeing period
+locks on its next edge. Revision 0 shows such a lock only in SHAFT_STATUS, and
+revision 1 also reports it through LOCKED.
 
 Take-over and requests
 ----------------------
@@ -756,8 +776,9 @@ synchronous, active-high signal registered in ``vmu_host`` from PIPE_RESET
 A chip reset alone sets all registers of both domains to their reset values
 and keeps the memory contents. A SPI frame reset alone ends a frame and drops a
 word cut short, but a word already handed to the clk domain completes. A
-pipeline reset alone stops the data path. It unlocks all shafts, empties the
-FFT queue, abandons the revolution in the averager (words already written keep
+pipeline reset alone stops the data path. It forces every lock state to
+unlocked, which is not an unlock, so the unlock counters, STATUS.UNLOCK and
+STATUS.LOCKED do not change. It empties the FFT queue, abandons the revolution in the averager (words already written keep
 their update), and leaves the host free to read all memories. Its effect at
 the ports is specified in the interface specification.
 
