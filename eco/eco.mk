@@ -66,7 +66,8 @@ $(ECO_OUT)/7_2_functional_slow.spef: $(ECO_OUT)/7_2_extract.digest
 
 # timing of the new paths on the extracted wires, and repair where they need it; the result is the
 # final stage's input
-$(eval $(call eco_stage,7_3_repair,$(ECO_OUT)/7_2_functional.odb $(ECO_OUT)/7_2_functional_slow.spef $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_repair.tcl,$(ECO_GRT_VARS) HOLD_MARGIN ECO_SETUP_MARGIN,$(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef))
+export ECO_LONG_NET := 150
+$(eval $(call eco_stage,7_3_repair,$(ECO_OUT)/7_2_functional.odb $(ECO_OUT)/7_2_functional_slow.spef $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_repair.tcl,$(ECO_GRT_VARS) HOLD_MARGIN ECO_SETUP_MARGIN ECO_LONG_NET,$(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef))
 $(ECO_OUT)/6_1_fill.odb: $(ECO_OUT)/7_3_repair.digest
 	ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_OUT)/7_3_repair.log eco/eco_repair.tcl
 

@@ -77,7 +77,34 @@ foreach name [electrical_miss_pins [file join $out 7_3_repair.misses.rpt]] {
     dict set misses [get_full_name $net] $net
   }
 }
-if {[dict size $misses] > 0 || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)} {
+
+# A new gate of the smallest drive loses about 2 ns on a wire of 500 um at the slow corner, and the
+# timing repair could not rebuffer such nets (RSZ-0075), so a new cell's net that reaches farther
+# than ECO_LONG_NET from its driver gets a strong buffer next to the driver.
+set long_nets {}
+foreach inst [$block getInsts] {
+  if {![new_cell [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set db_net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok driver_x driver_y
+    set reach 0
+    foreach other [$db_net getITerms] {
+      if {$other ne $iterm} {
+        lassign [$other getAvgXY] ok x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+      }
+    }
+    if {$reach > [dbu $::env(ECO_LONG_NET)] && ![dict exists $misses [$db_net getName]]} {
+      dict set long_nets [$db_net getName] [list [microns $driver_x] [microns $driver_y] [microns $reach]]
+    }
+  }
+}
+if {[dict size $misses] > 0 || [dict size $long_nets] > 0 || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)} {
   # The base's cells and the nets among them are held, so that the repair can only size the new
   # cells and buffer nets that reach one. Base paths near the margin would otherwise be repaired too,
   # and each resized cell of the base could move in the legalization after.
@@ -115,6 +142,12 @@ if {[dict size $misses] > 0 || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::e
     insert_buffer -net $name -buffer_cell $::env(ECO_WIRE_BUFFER) -location [list [microns [expr {$x / $pins}]] [microns [expr {$y / $pins}]]] \
       -buffer_name eco1_wire[incr count] -net_name eco1_wire_net$count
     puts "slow new net $name: $::env(ECO_WIRE_BUFFER) halfway"
+  }
+  dict for {name place} $long_nets {
+    lassign $place x y reach
+    insert_buffer -net $name -buffer_cell $::env(ECO_WIRE_BUFFER) -location [list $x $y] \
+      -buffer_name eco1_wire[incr count] -net_name eco1_wire_net$count
+    puts [format "long new net %s (%.0f um): %s at its driver" $name $reach $::env(ECO_WIRE_BUFFER)]
   }
   set setup [worst_new_slack max]
   set hold [worst_new_slack min]
