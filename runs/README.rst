@@ -101,6 +101,24 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,137,041, 61.4% of the free core (52.9% at the floorplan)
+   * - r09_release (second run)
+     - 8d2c073
+     - rebuilt from an empty build folder in a fresh clone for release 1.1; final database, stopped in the GDS stage before the sign-off (record)
+     - +0.059
+     - 0.000
+     - +0.041 (slow), +0.041 (fast)
+     - 0
+     - not run
+     - not recorded (every stage's slack equal to r08's)
+   * - r10_eco1_trial
+     - 5b4b1b0 on r09's final database
+     - revision 1 by functional ECO: placed, routed, repaired and extracted final database; GDS, views and sign-off not run
+     - -0.318 (u_host/locked, a new path)
+     - -0.318
+     - +0.041 (slow), +0.041 (fast)
+     - 0 (incremental)
+     - not run
+     - 212 cells added (92 logic, 120 fill) and 162 removed (19 gates, 143 fill)
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -109,4 +127,6 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r05_signoff <r05_signoff/record.rst>`_,
 `r06_closure <r06_closure/record.rst>`_,
 `r07_release <r07_release/record.rst>`_,
-`r08_signoff <r08_signoff/record.rst>`_ (with its trial).
+`r08_signoff <r08_signoff/record.rst>`_ (with its trial),
+`r09_release <r09_release/record.rst>`_ (not finished),
+`r10_eco1_trial <r10_eco1_trial/record.rst>`_.

@@ -65,8 +65,44 @@ antennas, power and IR; the port budgets with spi_miso at 9 pF; the goals
 macro's pins; `make handoff` on the final database (14 files, each read back
 by KLayout, OpenROAD or OpenSTA, with a manifest at fd430be, tree clean).
 
-Release 1.0 (tag v1.0, 0cfc942) went out from r07, not signed off, with
-electrical open; it is superseded by this state of main.
+The macro's 64 fF limit on A_DOUT is held by two checks since 8d2c073.
+OpenSTA ignores a capacitance limit set on a macro's pin, so both mode SDCs
+set `set_max_capacitance 0.064` on each SRAM macro cell, which the sign-off's
+electrical check applies to all 704 A_DOUT pins. On r08's files with those
+SDCs the electrical check passed 28 of 28 and the sdc check 33 of 33, and a
+trial limit of 4 fF failed all 704 pins (worst load 11.24 fF at slow), so
+the limit is read. The floorplan check's read-data item also judges each
+A_DOUT net's extracted load against 64 fF (heaviest 11.0 fF on r08), and
+fails for all 11 macros on a SPEF whose capacitance unit was changed to 20 pF.
+The clock slew of 127.8 ps has a known cause, given in doc/floorplan.rst
+(section Clock tree): a register that r07's clock-slew step gave a leaf
+buffer lies on a long leaf net in r08, where the step's 0.17 ns threshold
+was not reached.
+
+## Releases
+
+A release is named by its commits, since the repository carries no tag.
+
+| release | commit built | release commit | run | verdict |
+|---|---|---|---|---|
+| 1.0 | flow 0543e18, sign-off configuration 0c0e0ca | 0cfc942 | r07 | SIGNOFF OPEN (electrical), not signed off; superseded |
+| 1.1 | 8d2c073 (revision 0) | not made | r09, not finished | none yet |
+| 1.2 | revision 1 by ECO on 1.1's database | not made | none | none yet |
+
+Release 1.1 is to be the signed-off chip of r08 from one `make signoff`
+of one commit, 8d2c073, in a fresh clone with an empty build folder. The
+first such run, r09, was stopped by the end of its session while in the
+ECO rounds, and a second was still in the shift hold ECO of the flow,
+3 h 50 min after it started, when this state was committed; neither
+reached the sign-off, so release 1.1 is not made. Until it is, the
+signed-off state is r08's above, which was built at 71857b6 and brought
+forward to fd430be before its sign-off ran.
+
+Revision 1 adds STATUS.LOCKED, bit 11 of IRQ_ENABLE and ID.REVISION by a
+functional ECO on the final database of revision 0 (section Revision 1
+below). Its RTL and bench pass under the sign-off command in CI, but it has
+not yet been built on the signed-off database, so it is not signed off and
+release 1.2 is not made.
 
 Nothing is open in the sign-off. Weaknesses outside the sign-off's checks:
 - the kit's own SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid in
@@ -93,6 +129,41 @@ Nothing is open in the sign-off. Weaknesses outside the sign-off's checks:
   clock, whose cells the placer splits between channels R and F, and only
   the ECO rounds and the resize step on the extracted wires recover it.
 
+## Revision 1 (ECO 1)
+
+Revision 1 sets STATUS bit 11, LOCKED, when a shaft's lock state goes to
+locked, lets IRQ_ENABLE bit 11 pass it to irq, and reads 0x01 in ID bits
+47:40. doc/spec.rst and doc/interface.rst describe revision 1 as the current
+chip, and doc/design_review.rst keeps the review of the change (E1 to E8).
+The base's RTL, bench and scripts stay as they are, so make still builds
+revision 0 with the same stage digests. eco/rtl.patch and eco/tb.patch are
+applied by make to a copy in build/vmu_chip_eco1/src/, which eco/design.json
+names. eco/eco_cones.py compares the synthesis of that copy with the base's
+and writes the new registers and gates (8 registers and 52 gates, 19 old
+gates left without a load), and eco/functional_eco.tcl places them in free
+sites on the base's final database, stitches the new scan flops into the
+nearest chains, clocks them from nearby leaves, and routes the changed nets.
+eco/eco_repair.tcl repairs only new paths, with every base cell held, and
+the final, GDS and view stages follow as in the base. signoff/vmu_chip_eco1.toml
+signs it off with the chip's locked limits and a [frozen] table.
+
+The first trial, r10 (runs/r10_eco1_trial/record.rst), ran `make eco1` on
+the final database of the second r09 run, whose figures repeat r08's. The
+functional ECO added 86 cells and removed 19, with 157 nets routed again and
+the chains at 1,421 to 1,425 flops. The lock path from u_tach to u_host first
+missed setup by 2.432 ns on two weak new gates driving about 550 um each, and
+a strong buffer at the driver of every new net over 150 um took it to an
+estimated +1.181 ns before routing. On the extracted final wires it still
+misses by 0.318 ns, because one of those buffers was put halfway along its
+net and left a gate of drive 1 driving about 275 um; the buffer of such a net
+belongs next to its driver, which is the next attempt. The ECO's gap fill
+also reuses eight fill cell names of the base, which [frozen] placement would
+read as moved cells.
+Revision 1 has not been through `signoff run signoff/vmu_chip_eco1.toml`
+as a whole, the [frozen] table lists the new and removed cells but not yet
+the 135 or more fill cells that the ECO lifts and does not put back, and its
+goals were set before any ECO run. Release 1.2 is therefore not made.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls, is
@@ -103,12 +174,17 @@ It installs what it needs, then runs the model's tests, checks that the
 cases regenerate unchanged, runs the bench and mutants under the sign-off
 command (`signoff run signoff/vmu_chip.toml --only lock,design,bench,coverage,mutants`),
 the flow through placement (`make ci-flow`), the early sign-off on the placed
-database and the floorplan check, and ends with `N passed, N failed`
-(6 passed, 0 failed on a fresh clone of fd430be, about 9 min).
+database and the floorplan check, then makes revision 1's patched copy
+(`make eco-src`) and runs its bench and mutants
+(`signoff run signoff/vmu_chip_eco1.toml --only lock,design,bench,coverage,mutants`),
+and ends with `N passed, N failed` (8 passed, 0 failed on a fresh clone of 5b4b1b0 with an empty HOME, about 25 min).
 `make signoff` builds the design to GDS and views, runs the whole sign-off
 with `--record`, then the project's own checks (floorplan, scan simulation,
-reset simulation, pad electromigration); it fails unless the verdict is PASS
-or OPEN. On 8 threads the flow takes about two hours and the sign-off run about 50 minutes (r08).
+reset simulation, pad electromigration, clock tree at slow and fast); it
+fails unless the verdict is PASS or OPEN. It then does the same for revision
+1 on the base's final database. On 8 threads the flow took about two hours
+and the sign-off run about 50 minutes (r08); on the machine of the second
+r09 attempt every stage took about 1.8 times as long.
 
 | make target | result |
 |---|---|
@@ -126,8 +202,12 @@ or OPEN. On 8 threads the flow takes about two hours and the sign-off run about 
 | `make resize_eco` | routed database after the resize step on the second round's extracted wires |
 | `make shift_eco` | routed database after the shift-mode hold ECO on extracted wires |
 | `make views` | routed, filled GDS with seal ring and the hand-off views in build/vmu_chip/views/ |
-| `make signoff` | all of the above and the whole sign-off |
+| `make clock-tree` | insertion delay and skew of the routed tree by sink group, one corner a session (CLOCK_CORNER slow or fast) |
+| `make signoff` | all of the above and the whole sign-off, then the same for revision 1 (`make signoff-eco1`) |
+| `make eco1` | revision 1 on the base's final database: patched copy, synthesis, cones, placed and routed ECO, repair, final database and GDS in build/vmu_chip_eco1/ |
+| `make signoff-eco1` | views of revision 1, its sign-off (signoff/vmu_chip_eco1.toml) and the project's own checks on its database |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode and the scan chain listing, each read back, with a manifest, in build/vmu_chip/handoff/ |
+| `make handoff-eco1` | the same for revision 1 in build/vmu_chip_eco1/handoff/ (`make handoff` runs it too) |
 
 build/ may be a link to a folder outside the checkout; every stage reruns
 when the content of its inputs changes.
