@@ -112,7 +112,7 @@ without the macros and pads.
      - not recorded (every stage's slack equal to r08's)
    * - r10_eco1_trial
      - 5b4b1b0 on r09's final database
-     - revision 1 by functional ECO: placed, routed, repaired and extracted final database; GDS, views and sign-off not run
+     - revision 1 by functional ECO: placed, routed, repaired and extracted final database; sign-off frozen check passed; GDS, views and the rest of the sign-off not run
      - -0.318 (u_host/locked, a new path)
      - -0.318
      - +0.041 (slow), +0.041 (fast)

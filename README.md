@@ -156,13 +156,12 @@ a strong buffer at the driver of every new net over 150 um took it to an
 estimated +1.181 ns before routing. On the extracted final wires it still
 misses by 0.318 ns, because one of those buffers was put halfway along its
 net and left a gate of drive 1 driving about 275 um; the buffer of such a net
-belongs next to its driver, which is the next attempt. The ECO's gap fill
-also reuses eight fill cell names of the base, which [frozen] placement would
-read as moved cells.
+belongs next to its driver, which is the next attempt. The sign-off's frozen
+check alone passed on that database (7 of 7; 70 cells added, 19 removed,
+none moved or resized, 265 nets rerouted).
 Revision 1 has not been through `signoff run signoff/vmu_chip_eco1.toml`
-as a whole, the [frozen] table lists the new and removed cells but not yet
-the 135 or more fill cells that the ECO lifts and does not put back, and its
-goals were set before any ECO run. Release 1.2 is therefore not made.
+as a whole, nor through the project's own checks. Release 1.2 is therefore
+not made.
 
 ## Building and testing
 
