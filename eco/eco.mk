@@ -55,8 +55,9 @@ $(ECO_OUT)/7_1_cones.tcl $(ECO_OUT)/1_synth_names.rpt: $(ECO_OUT)/7_1_cones.dige
 	  --names $(ECO_OUT)/1_synth_names.rpt --report $(ECO_OUT)/7_1_cones.rpt --out $(ECO_OUT)/7_1_cones.tcl
 
 # the new logic, placed, stitched, clocked and routed on the base's final database
+export ECO_FILL_PREFIX := eco1_fill_
 ECO_GRT_VARS := $(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS CTS_CLUSTER_SIZE
-$(eval $(call eco_stage,7_2_functional,$(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/functional_eco.tcl,$(ECO_GRT_VARS),$(ECO_BASE)/6_final.odb $(ECO_BASE)/3_2_scan_chains.txt))
+$(eval $(call eco_stage,7_2_functional,$(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_common.tcl eco/functional_eco.tcl,$(ECO_GRT_VARS) ECO_FILL_PREFIX,$(ECO_BASE)/6_final.odb $(ECO_BASE)/3_2_scan_chains.txt))
 $(ECO_OUT)/7_2_functional.odb: $(ECO_OUT)/7_2_functional.digest
 	ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_OUT)/7_2_functional.log eco/functional_eco.tcl
 
@@ -67,7 +68,7 @@ $(ECO_OUT)/7_2_functional_slow.spef: $(ECO_OUT)/7_2_extract.digest
 # timing of the new paths on the extracted wires, and repair where they need it; the result is the
 # final stage's input
 export ECO_LONG_NET := 150
-$(eval $(call eco_stage,7_3_repair,$(ECO_OUT)/7_2_functional.odb $(ECO_OUT)/7_2_functional_slow.spef $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_repair.tcl,$(ECO_GRT_VARS) HOLD_MARGIN ECO_SETUP_MARGIN ECO_LONG_NET,$(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef))
+$(eval $(call eco_stage,7_3_repair,$(ECO_OUT)/7_2_functional.odb $(ECO_OUT)/7_2_functional_slow.spef $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_common.tcl eco/eco_repair.tcl,$(ECO_GRT_VARS) HOLD_MARGIN ECO_SETUP_MARGIN ECO_LONG_NET ECO_FILL_PREFIX,$(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef))
 $(ECO_OUT)/6_1_fill.odb: $(ECO_OUT)/7_3_repair.digest
 	ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_OUT)/7_3_repair.log eco/eco_repair.tcl
 
@@ -137,7 +138,7 @@ eco-clock-tree:
 	done
 
 # the new paths on the final extracted wires
-$(eval $(call eco_stage,6_new_paths,$(ECO_OUT)/6_final.odb $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl eco/eco_report.tcl,$(KIT_VARS) FAST_LIBS))
+$(eval $(call eco_stage,6_new_paths,$(ECO_OUT)/6_final.odb $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl eco/eco_common.tcl eco/eco_report.tcl,$(KIT_VARS) FAST_LIBS))
 $(ECO_OUT)/6_final_new_paths.rpt: $(ECO_OUT)/6_new_paths.digest
 	FLOW_DIR=$(ECO_OUT) $(OPENROAD) -log $(ECO_OUT)/6_new_paths.log eco/eco_report.tcl
 

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/routing.tcl
 source [file join $out 7_1_cones.tcl]
+source eco/eco_common.tcl
 read_corner_checkpoint 7_2_functional.odb
 read_tree_constraints
 set block [ord::get_db_block]
@@ -13,22 +14,7 @@ global_route -start_incremental
 lift_fillers
 read_extracted 7_2_functional
 
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-# the new paths: into the changed and new registers, and out of the new ones
-set endpoints {}
-set new_flops {}
-foreach entry $eco_changed_inputs {
-  lassign $entry name pin
-  lappend endpoints [get_pins [db_name $name]/$pin]
-}
-foreach entry $eco_flops {
-  set name [db_name [lindex $entry 0]]
-  lappend endpoints [get_pins $name/D]
-  lappend new_flops [get_cells $name]
-}
+find_new_paths
 
 proc report_new_paths {file} {
   report_checks -path_delay max -to $::endpoints -scenes slow -format end -group_path_count 100 > $file
@@ -51,9 +37,10 @@ proc worst_new_slack {kind} {
   return $worst
 }
 
-# new cells: not in the base's synthesized netlist by name
+# New cells are not in the base's synthesized netlist by name. insert_buffer puts its buffer in the
+# net's module and appends a number, so a wire buffer on a register's net is u_core/u_host/eco1_wire12345.
 proc new_cell {name} {
-  return [expr {[string match eco1_* $name] || [lsearch -exact $::new_flop_names $name] >= 0}]
+  return [expr {[string match eco1_* [lindex [split $name /] end]] || [lsearch -exact $::new_flop_names $name] >= 0}]
 }
 set new_flop_names {}
 foreach entry $eco_flops {
@@ -66,22 +53,31 @@ set setup [worst_new_slack max]
 set hold [worst_new_slack min]
 puts [format "new paths: setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
 
-# Repair runs only where a new path misses: the rest of the chip passed sign-off as it is. A net of a
-# new cell over its slew or capacitance limit gets a strong buffer halfway along, and the paths that
-# still miss go to the timing repair, which then finds no other endpoint to work on.
-set misses {}
+# Repair runs only where a new path misses: the rest of the chip passed sign-off as it is. Every new
+# gate has the smallest drive, and one loses about 2 ns on a wire of 500 um at the slow corner, so a
+# new cell's net over its slew or capacitance limit, or reaching farther than ECO_LONG_NET from its
+# driver, gets a strong buffer next to the driver. A buffer halfway along left an o21ai_1 driving
+# 275 um at a slew of 2.98 ns, and the timing repair could not rebuffer such nets (RSZ-0075).
+proc reach_of {iterm} {
+  lassign [$iterm getAvgXY] ok driver_x driver_y
+  set reach 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other ne $iterm} {
+      lassign [$other getAvgXY] ok x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  return $reach
+}
+
+set slow_nets {}
 foreach name [electrical_miss_pins [file join $out 7_3_repair.misses.rpt]] {
   set net [get_nets -quiet -of_objects [get_pins $name]]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {$driver ne "" && [new_cell [get_full_name [get_cells -of_objects $driver]]]} {
-    dict set misses [get_full_name $net] $net
+    dict set slow_nets [get_full_name $net] "over its limit"
   }
 }
-
-# A new gate of the smallest drive loses about 2 ns on a wire of 500 um at the slow corner, and the
-# timing repair could not rebuffer such nets (RSZ-0075), so a new cell's net that reaches farther
-# than ECO_LONG_NET from its driver gets a strong buffer next to the driver.
-set long_nets {}
 foreach inst [$block getInsts] {
   if {![new_cell [$inst getName]]} {
     continue
@@ -91,20 +87,13 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
       continue
     }
-    lassign [$iterm getAvgXY] ok driver_x driver_y
-    set reach 0
-    foreach other [$db_net getITerms] {
-      if {$other ne $iterm} {
-        lassign [$other getAvgXY] ok x y
-        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-      }
-    }
-    if {$reach > [dbu $::env(ECO_LONG_NET)] && ![dict exists $misses [$db_net getName]]} {
-      dict set long_nets [$db_net getName] [list [microns $driver_x] [microns $driver_y] [microns $reach]]
+    set reach [reach_of $iterm]
+    if {$reach > [dbu $::env(ECO_LONG_NET)]} {
+      dict set slow_nets [$db_net getName] [format "%.0f um" [microns $reach]]
     }
   }
 }
-if {[dict size $misses] > 0 || [dict size $long_nets] > 0 || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)} {
+if {[dict size $slow_nets] > 0 || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $::env(HOLD_MARGIN)} {
   # The base's cells and the nets among them are held, so that the repair can only size the new
   # cells and buffer nets that reach one. Base paths near the margin would otherwise be repaired too,
   # and each resized cell of the base could move in the legalization after.
@@ -128,26 +117,12 @@ if {[dict size $misses] > 0 || [dict size $long_nets] > 0 || $setup < $::env(ECO
   puts "repair may touch [dict size $touchable] nets of the new cells"
 
   set count 0
-  dict for {name net} $misses {
-    set db_net [sta::sta_to_db_net $net]
-    set x 0
-    set y 0
-    set pins 0
-    foreach iterm [$db_net getITerms] {
-      lassign [$iterm getAvgXY] ok pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-      incr pins
-    }
-    insert_buffer -net $name -buffer_cell $::env(ECO_WIRE_BUFFER) -location [list [microns [expr {$x / $pins}]] [microns [expr {$y / $pins}]]] \
+  dict for {name why} $slow_nets {
+    set driver [get_pins -of_objects [get_nets [db_name $name]] -filter "direction == output"]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+    insert_buffer -net [db_name $name] -buffer_cell $::env(ECO_WIRE_BUFFER) -location [list [microns $x] [microns $y]] \
       -buffer_name eco1_wire[incr count] -net_name eco1_wire_net$count
-    puts "slow new net $name: $::env(ECO_WIRE_BUFFER) halfway"
-  }
-  dict for {name place} $long_nets {
-    lassign $place x y reach
-    insert_buffer -net $name -buffer_cell $::env(ECO_WIRE_BUFFER) -location [list $x $y] \
-      -buffer_name eco1_wire[incr count] -net_name eco1_wire_net$count
-    puts [format "long new net %s (%.0f um): %s at its driver" $name $reach $::env(ECO_WIRE_BUFFER)]
+    puts "new net $name ($why): $::env(ECO_WIRE_BUFFER) at its driver [get_full_name $driver]"
   }
   set setup [worst_new_slack max]
   set hold [worst_new_slack min]
@@ -165,27 +140,16 @@ if {[dict size $misses] > 0 || [dict size $long_nets] > 0 || $setup < $::env(ECO
     $net setDoNotTouch 0
   }
 
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [info exists eco_cells([$inst getName])]
-        && $eco_cells([$inst getName]) eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  restore_fillers
+  legalize_new_cells
+  restore_eco_fillers
   route_changes 7_3_repair
   report_new_paths [file join $out 7_3_timing_repaired.rpt]
   puts [format "new paths after repair (extracted wires, new nets estimated): setup slack %.3f ns, hold slack %.3f ns" [worst_new_slack max] [worst_new_slack min]]
 } else {
-  restore_fillers
+  restore_eco_fillers
 }
 
-filler_placement $::env(FILL_CELLS)
+filler_placement -prefix $::env(ECO_FILL_PREFIX)placed_ $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 write_checkpoint 6_1_fill.odb

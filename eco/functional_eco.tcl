@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/routing.tcl
 source [file join $out 7_1_cones.tcl]
+source eco/eco_common.tcl
 set base $::env(ECO_BASE)
 
 # base database and its extracted wires
@@ -21,10 +22,6 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set report [open [file join $out 7_2_functional.rpt] w]
-
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [db_name $name]]
@@ -550,20 +547,10 @@ while {[llength $queue] > 0} {
 }
 
 # the buffers added since, legalized the same way
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [info exists eco_cells([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells
 
 # fill back, route the changed nets and repair their antennas
-restore_fillers
+restore_eco_fillers
 route_changes 7_2_functional
 
 # what changed
