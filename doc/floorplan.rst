@@ -309,20 +309,67 @@ longer than 250 um is therefore buffered after the tree is built, and the repair
 wires sizes up a clock buffer whose sink slew exceeds 0.17 ns at the slow corner, about 140 ps at
 the typical one.
 
-====================================== ======================== ========================
-Clock tree (extracted, run r03)        Slow corner              Fast corner
-====================================== ======================== ========================
-Register latency, min / mean / max     2.75 / 2.95 / 3.29 ns    1.21 / 1.31 / 1.51 ns
-Macro clock pins (A_CLK)               2.47 to 2.70 ns          1.08 to 1.21 ns
-SPI registers, mean / max              1.27 / 1.97 ns           0.52 / 0.82 ns
-====================================== ======================== ========================
+That threshold leaves one register near the limit in run r08. The worst clock slew there is
+127.8 ps at the typical corner, at ``u_core/u_resampler/g_lane[1].u_lane/result[4]$_DFFE_PN0P_``
+(76.1 ps in r07). The register stands on the leaf net ``clknet_8_69_0_core_clk_regs``, driven by
+an sg13g2_buf_16 166 um to its north, with a fanout of 5 and 1,107 um of routed wire. In r07 the
+same register, on the same site, saw 0.197 ns at the slow corner in the first ECO round and was
+given a leaf buffer of its own (sg13g2_buf_4 on a 12 um net, 27.9 ps). In r08 the read-data
+registers stand at the macro pins, which changed the clustering nearby. The leaf net carries
+156 fF against 197 fF in r07, the slow-corner slew at the rounds' inputs was 149.4 and 162.5 ps,
+below the threshold, and no leaf buffer was added. The next highest are 120.6 ps at
+``u_avg0/mem_rdata[54]``, behind an sg13g2_buf_2 of the wire repair that the step does not size,
+since it passes over buf_1 and buf_2, and 105.8 ps at ``coef_word[40]``. Every other register sees
+at most 69 ps. The slew meets the 150 ps limit, so the flow was left as it is.
 
-In run r03 the tree for clk had 8,368 register clock pins in 1,272 clusters and 1,787 buffers, 15
-or 16 from the pad to any register. The SPI tree had 158 registers and 41 buffers in three levels. The memory
-clock led the mean register clock by 0.25 to 0.48 ns at the slow corner and by 0.10 to 0.23 ns at
-the fast one. The sign-off of run r08 measures a mean register clock arrival of 3.48 ns at the slow
-corner, 2.20 ns at the typical and 1.50 ns at the fast one, and a worst clock slew of 127.8 ps at
-the typical corner.
+The table gives the clock arrival at each group of sinks on run r08's final
+database with its extracted wires, one corner a session, as ``make clock-tree``
+measures it (scripts/clock_tree.tcl, at 8d2c073). Arrivals count from the clock
+port, without the SDC's derates, and skew is the latest arrival less the
+earliest within the group. ``make signoff`` of release 1.1 (run r09) measured
+it again and gave the same figure in every entry.
+
+.. list-table:: Clock arrival, run r08 (min / mean / max, skew, in ns)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Sinks
+     - Slow corner
+     - Fast corner
+   * - clk registers (8,368)
+     - 3.191 / 3.504 / 4.474, 1.283
+     - 1.363 / 1.506 / 1.970, 0.607
+   * - macro clock pins, A_CLK and A_BIST_CLK (22)
+     - 2.926 / 3.327 / 3.737, 0.811
+     - 1.238 / 1.432 / 1.647, 0.409
+   * - clk registers at ports (22)
+     - 3.354 / 3.453 / 3.679, 0.325
+     - 1.434 / 1.478 / 1.576, 0.142
+   * - spi_sck registers (158)
+     - 1.686 / 1.701 / 2.410, 0.724
+     - 0.691 / 0.703 / 0.996, 0.305
+
+Most of the clk spread is planned or comes from buffers added after the tree
+was built. 6,736 registers hang on the tree builder's buffers alone and
+arrive between 3.19 and 3.75 ns at the slow corner. The others carry one to
+four later buffers, from the 250 um wire buffering of clock nets and the
+clock-slew step of the ECO rounds, at 0.20 to 0.35 ns each (1,166 registers
+near 3.70 ns, 269 near 3.91, 165 near 4.09 and 32 near 4.47, the latest being
+FFT butterfly registers). The earliest registers hang alone on branch
+buffers of the eighth level. The memory clocks lead on purpose: ten of the
+eleven macros are clocked 0.09 to 0.51 ns ahead of their wrapper's registers
+at the slow corner, and u_rev1 lags by 0.21 ns behind the buffers of its
+gate's path. No register sits behind a clock gate, since the eleven gates
+drive only macro clocks. The port registers of clk lie within -0.15 and
++0.18 ns of the mean register arrival. The SPI spread comes from the spi_miso
+launch register on the falling edge, as planned for mode 0.
+
+The sign-off reports a clock skew of 1.608 ns and a clock latency of 3.478 ns
+on the same files. The skew is that of the shift mode at the slow corner, in
+which clk reaches u_spi/req_wdata[26] through the test clock mux at 2.840 ns
+and u_fft/read_b at 4.448 ns, and the latency is the mean arrival at the clk
+registers. Every path across this spread is timed with propagated clocks,
+and the period is 8.68 ns.
 
 In shift mode clk reaches the SPI registers through the mux, whose input hangs on the trunk ahead
 of the register tree's leaves. Those registers then launch early into the clk registers, on paths

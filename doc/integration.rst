@@ -8,6 +8,10 @@ holds the pad ring of a 56-lead QFN and the core instance ``u_core``, with the
 ``u_core/u_avg0/u_macro``). The chip is a finished die with seal ring and
 fill. Its integration is at the package and board level.
 
+These notes describe release 1.1, which is revision 0 of the chip as built by
+``make signoff`` from commit 8d2c073 in run r09. Release 1.0 is the same
+revision from an earlier layout, and it was not signed off.
+
 
 Hand-off views
 ==============

@@ -10,6 +10,9 @@ reset and test controls complete the pins. Timing is given at the package pins.
 The internal behaviour behind these ports is specified in the Wartane-VMU
 Specification.
 
+This document describes revision 0 of the chip, releases 1.0 and 1.1. The ID
+register's bits 47:40 read 0 in this revision.
+
 
 Ports
 =====

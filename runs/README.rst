@@ -101,6 +101,15 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,137,041, 61.4% of the free core (52.9% at the floorplan)
+   * - r09_release
+     - 8d2c073
+     - release 1.1: one make signoff from an empty build folder in a fresh clone, no restart; GDS, views, whole sign-off recorded (SIGNOFF PASS), --release, hand-off
+     - +0.059
+     - 0.000
+     - +0.041 (slow), +0.041 (fast); shift +0.040 (typical)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,137,041, 61.4% of the free core (52.9% at the floorplan)
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -109,4 +118,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r05_signoff <r05_signoff/record.rst>`_,
 `r06_closure <r06_closure/record.rst>`_,
 `r07_release <r07_release/record.rst>`_,
-`r08_signoff <r08_signoff/record.rst>`_ (with its trial).
+`r08_signoff <r08_signoff/record.rst>`_ (with its trial),
+`r09_release <r09_release/record.rst>`_ (release 1.1, with two earlier runs that did not finish).

@@ -9,64 +9,87 @@ order from 1 to 32. A host loads the resampler coefficients and reads the
 averages over a mode-0 SPI slave. The chip runs at 115.2 MHz with 11 SRAM
 macros, full scan and a March C- memory BIST, in a pad ring for a 56-lead QFN.
 
-![routed layout](runs/r08_signoff/layout.png)
+![routed layout](runs/r09_release/layout.png)
 
 ## Targets and results
 
 Measured figures name the run (see runs/README.rst) and the commit they come
-from. r08 was built by `make signoff` from an empty build folder in a fresh
-clone; its flow scripts are those of fd430be, whose sign-off configuration it
-ran, and its record is runs/r08_signoff/record.rst. Timing rests on the kit's
-SRAM Liberty at all three corners.
+from. r09 is release 1.1: one `make signoff` of 8d2c073 from an empty build
+folder in a fresh clone, with no restart, followed by `signoff run --release`
+and `make handoff` on the same files (runs/r09_release/record.rst). Every
+figure equals that of r08, the earlier signed-off run. Timing rests on the
+kit's SRAM Liberty at all three corners.
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| clk 115.2 MHz (8.68 ns), setup at slow 1.08 V 125 C with 5% OCV and 260 ps uncertainty | met: +0.059 ns in func and bist, no failing endpoint (r07 +0.104 ns) | r08, fd430be |
-| hold at slow and fast, 50 ps uncertainty | met in every mode and corner, worst +0.040 ns (shift, typical) | r08, fd430be |
-| port budgets: adc_sd 60 ns, adc_fs 70 ns, spi 10 ns; spi_miso 9 pF, other outputs 10 pF | sdc check 33 of 33, port skew within its bars at all corners | r08, fd430be |
-| clock slew at most 150 ps | 127.8 ps at the typical corner, no register over (r07 76.1 ps) | r08, fd430be |
-| slew, capacitance and fanout within the cells' limits | met: no pin over in any mode or corner (r07: 3 slew pins, 5 A_DOUT pins over the macro's 64 fF) | r08, fd430be |
-| A_DOUT lands in a register at the pins, with nothing between | every one of the 704 A_DOUT nets goes to one register D pin, at most 38.8 um from its pin (r07: 79 nets buffered, 255 registers over 60 um away) | r08, fd430be |
-| utilization 53% of the free core (cells after scan replacement) | 52.9% at the floorplan (judged); 61.4% on the final database, reported (clock tree 52,120, hold 36,673, repair 64,467, antenna diodes 2,553 um2 added) | r08, fd430be |
-| outline (locked goal): die at most 7,044,000 um2 | 2,654 x 2,654 um (7,043,716 um2), core side fixed at 1,893.12 um | r08, fd430be |
-| signals on Metal1 to Metal5, power on Metal5, TopMetal1, TopMetal2 | floorplan check 56 ok, 0 failed on the final database; no net above Metal5 | r08, fd430be |
-| static IR drop 3% per rail | 0.573% on VDD and 0.453% on VSS at 70.43 mW of workload power | r08, fd430be |
-| supply pads within DC electromigration limits | busiest pad 14.78 mA (u_pad_vss_2) against 270 mA; VDD pads 57.99 mA, VSS pads 57.98 mA in all (`make check-pad-em`, 10 passed) | r08, fd430be |
-| six scan chains, lengths within 5% | 6 x 1,421 flops traced on the final database; flush and capture-and-unload pass on every chain (`make scan-sim`, 12 passed); reset simulation 12 passed | r08, fd430be |
-| lane throughput, at most 16.0 cycles per sample (FIGURE lane_cycles) | 16.00 | r08, fd430be (bench) |
-| one March C- pass within 6,000 cycles (FIGURE bist_cycles) | 5,147 on the RTL; the BIST run passes on the final netlist (gatesim, test=bist, four seeds) | r08, fd430be |
-| bench, coverage, mutants under signoff | all runs pass; lines 98.5%, branches 97.7%; mutants 28/30 and 19/20 | r08, fd430be |
-| cells: planned 32,000 (estimate), locked limit 64,000 | 61,428 after synthesis (56,756 logic cells, 8,526 registers) | r08, fd430be |
-| DRC and LVS clean (IHP, no waiver) | LVS passes (27 of 27, macros and pads as black boxes); DRC: no marker in 863 rules with density (667 markers where bond pads meet their I/O cells lie inside the kit's black boxes and are not counted) | r08, fd430be |
+| clk 115.2 MHz (8.68 ns), setup at slow 1.08 V 125 C with 5% OCV and 260 ps uncertainty | met: +0.059 ns in func and bist, no failing endpoint (r07 +0.104 ns) | r09, 8d2c073 |
+| hold at slow and fast, 50 ps uncertainty | met in every mode and corner, worst +0.040 ns (shift, typical) | r09, 8d2c073 |
+| port budgets: adc_sd 60 ns, adc_fs 70 ns, spi 10 ns; spi_miso 9 pF, other outputs 10 pF | sdc check 33 of 33, port skew within its bars at all corners | r09, 8d2c073 |
+| clock slew at most 150 ps | 127.8 ps at the typical corner, no register over (r07 76.1 ps) | r09, 8d2c073 |
+| slew, capacitance and fanout within the cells' limits | met: no pin over in any mode or corner, the 704 A_DOUT pins judged against the macro's 64 fF (heaviest extracted load 11.2 fF; r07: 3 slew pins, 5 A_DOUT pins over) | r09, 8d2c073 |
+| A_DOUT lands in a register at the pins, with nothing between | every one of the 704 A_DOUT nets goes to one register D pin, at most 38.8 um from its pin (r07: 79 nets buffered, 255 registers over 60 um away) | r09, 8d2c073 |
+| utilization 53% of the free core (cells after scan replacement) | 52.9% at the floorplan (judged); 61.4% on the final database, reported (clock tree 52,120, hold 36,673, repair 64,467, antenna diodes 2,553 um2 added) | r09, 8d2c073 |
+| outline (locked goal): die at most 7,044,000 um2 | 2,654 x 2,654 um (7,043,716 um2), core side fixed at 1,893.12 um | r09, 8d2c073 |
+| signals on Metal1 to Metal5, power on Metal5, TopMetal1, TopMetal2 | floorplan check 56 ok, 0 failed on the final database; no net above Metal5 | r09, 8d2c073 |
+| static IR drop 3% per rail | 0.573% on VDD and 0.453% on VSS at 70.43 mW of workload power | r09, 8d2c073 |
+| supply pads within DC electromigration limits | busiest pad 14.78 mA (u_pad_vss_2) against 270 mA; VDD pads 57.99 mA, VSS pads 57.98 mA in all (`make check-pad-em`, 10 passed) | r09, 8d2c073 |
+| six scan chains, lengths within 5% | 6 x 1,421 flops traced on the final database; flush and capture-and-unload pass on every chain (`make scan-sim`, 12 passed); reset simulation 12 passed | r09, 8d2c073 |
+| lane throughput, at most 16.0 cycles per sample (FIGURE lane_cycles) | 16.00 | r09, 8d2c073 (bench) |
+| one March C- pass within 6,000 cycles (FIGURE bist_cycles) | 5,147 on the RTL; the BIST run passes on the final netlist (gatesim, test=bist, four seeds) | r09, 8d2c073 |
+| bench, coverage, mutants under signoff | all runs pass; lines 98.5%, branches 97.7%; mutants 28/30 and 19/20 | r09, 8d2c073 |
+| cells: planned 32,000 (estimate), locked limit 64,000 | 61,428 after synthesis (56,756 logic cells, 8,526 registers) | r09, 8d2c073 |
+| DRC and LVS clean (IHP, no waiver) | LVS passes (27 of 27, macros and pads as black boxes); DRC: no marker in 863 rules with density (667 markers where bond pads meet their I/O cells lie inside the kit's black boxes and are not counted) | r09, 8d2c073 |
 
 ## What is closed and what is open
 
-Wartane-VMU is **signed off** on run r08. `make signoff` from an empty build
-folder (flow of 71857b6, sign-off at fd430be; the record says how the run was
-restarted after the resize step was added) gives
+Wartane-VMU is **signed off** on run r09, release 1.1. `make signoff` of
+8d2c073 from an empty build folder in a fresh clone gives
 
     SIGNOFF PASS vmu_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 and the project's own checks pass on its final database: the floorplan
 check (56 ok, 0 failed, the read-data registers of all 11 macros included),
 the scan simulation (12 passed, 6 x 1,421 flops), the reset simulation (12
-passed) and the pad electromigration check (10 passed). signoff/pending is
-empty and has been removed. `signoff run --release` on the same files, with
-the release bars, also gives
+passed), the pad electromigration check (10 passed) and the clock tree
+measure at slow and fast. signoff/pending is empty and has been removed.
+`signoff run --release` on the same files, with the release bars, gives
 
     SIGNOFF PASS vmu_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Closed on r08: setup and hold in every mode and corner; clock slew and port
+Closed on r09: setup and hold in every mode and corner; clock slew and port
 skew; slew, capacitance and fanout; the bench, coverage and mutants;
 crossings, structure, equivalence, RTL against the final netlist, gate-level
 simulation (the BIST pass included); LVS, DRC, routing, grid, macros,
 antennas, power and IR; the port budgets with spi_miso at 9 pF; the goals
 (lane cycles, BIST cycles, die area); the read data in a register at every
 macro's pins; `make handoff` on the final database (14 files, each read back
-by KLayout, OpenROAD or OpenSTA, with a manifest at fd430be, tree clean).
+by KLayout, OpenROAD or OpenSTA, with a manifest at 8d2c073, tree clean).
 
-Release 1.0 (tag v1.0, 0cfc942) went out from r07, not signed off, with
-electrical open; it is superseded by this state of main.
+The macro's 64 fF limit on A_DOUT is held by two checks. OpenSTA ignores a
+capacitance limit set on a macro's pin, so both mode SDCs set
+`set_max_capacitance 0.064` on each SRAM macro cell, which the sign-off's
+electrical check applies to all 704 A_DOUT pins (28 of 28 passed on r09).
+On r08's files a trial limit of 4 fF failed all 704 pins (worst load
+11.24 fF at slow), so the limit is read. The floorplan check's read-data item
+also judges each A_DOUT net's extracted load against 64 fF (heaviest 11.2 fF
+on r09), and fails for all 11 macros on a SPEF whose capacitance unit was
+changed to 20 pF. The clock slew of 127.8 ps has a known cause, given in
+doc/floorplan.rst (section Clock tree): a register that r07's clock-slew step
+gave a leaf buffer lies on a long leaf net since r08, where the step's
+0.17 ns threshold was not reached.
+
+## Releases
+
+A release is named by its commits, since the repository carries no tag.
+
+| release | commit built | release commit | run | verdict |
+|---|---|---|---|---|
+| 1.0 | flow 0543e18, sign-off configuration 0c0e0ca | 0cfc942 | r07 | SIGNOFF OPEN (electrical), not signed off; superseded |
+| 1.1 | 8d2c073 (revision 0) | the commit that adds runs/r09_release on top of 8d2c073 | r09 | SIGNOFF PASS, and with --release |
+
+Release 1.1 repeats r08's signed-off chip exactly. r08 itself is no release,
+because it was built at 71857b6 and brought forward to fd430be before its
+sign-off ran.
 
 Nothing is open in the sign-off. Weaknesses outside the sign-off's checks:
 - the kit's own SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid in
@@ -107,8 +130,10 @@ database and the floorplan check, and ends with `N passed, N failed`
 (6 passed, 0 failed on a fresh clone of fd430be, about 9 min).
 `make signoff` builds the design to GDS and views, runs the whole sign-off
 with `--record`, then the project's own checks (floorplan, scan simulation,
-reset simulation, pad electromigration); it fails unless the verdict is PASS
-or OPEN. On 8 threads the flow takes about two hours and the sign-off run about 50 minutes (r08).
+reset simulation, pad electromigration, clock tree at slow and fast); it
+fails unless the verdict is PASS or OPEN. On r09's machine (15 cores at
+2.6 GHz, 4 and 8 threads) the flow took 1 h 53 min to the final database and
+the whole `make signoff` 2 h 50 min.
 
 | make target | result |
 |---|---|
@@ -126,6 +151,7 @@ or OPEN. On 8 threads the flow takes about two hours and the sign-off run about 
 | `make resize_eco` | routed database after the resize step on the second round's extracted wires |
 | `make shift_eco` | routed database after the shift-mode hold ECO on extracted wires |
 | `make views` | routed, filled GDS with seal ring and the hand-off views in build/vmu_chip/views/ |
+| `make clock-tree` | insertion delay and skew of the routed tree by sink group, one corner a session (CLOCK_CORNER slow or fast) |
 | `make signoff` | all of the above and the whole sign-off |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode and the scan chain listing, each read back, with a manifest, in build/vmu_chip/handoff/ |
 
