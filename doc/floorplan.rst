@@ -326,7 +326,8 @@ The table gives the clock arrival at each group of sinks on run r08's final
 database with its extracted wires, one corner a session, as ``make clock-tree``
 measures it (scripts/clock_tree.tcl, at 8d2c073). Arrivals count from the clock
 port, without the SDC's derates, and skew is the latest arrival less the
-earliest within the group.
+earliest within the group. ``make signoff`` of release 1.1 (run r09) measured
+it again and gave the same figure in every entry.
 
 .. list-table:: Clock arrival, run r08 (min / mean / max, skew, in ns)
    :header-rows: 1

@@ -101,17 +101,17 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,137,041, 61.4% of the free core (52.9% at the floorplan)
-   * - r09_release (second run)
+   * - r09_release
      - 8d2c073
-     - rebuilt from an empty build folder in a fresh clone for release 1.1; final database, stopped in the GDS stage before the sign-off (record)
+     - release 1.1: one make signoff from an empty build folder in a fresh clone, no restart; GDS, views, whole sign-off recorded (SIGNOFF PASS), --release, hand-off
      - +0.059
      - 0.000
-     - +0.041 (slow), +0.041 (fast)
+     - +0.041 (slow), +0.041 (fast); shift +0.040 (typical)
      - 0
-     - not run
-     - not recorded (every stage's slack equal to r08's)
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,137,041, 61.4% of the free core (52.9% at the floorplan)
    * - r10_eco1_trial
-     - 5b4b1b0 on r09's final database
+     - 5b4b1b0 on the final database of r09's second run
      - revision 1 by functional ECO: placed, routed, repaired and extracted final database; sign-off frozen check passed; GDS, views and the rest of the sign-off not run
      - -0.318 (u_host/locked, a new path)
      - -0.318
@@ -128,5 +128,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r06_closure <r06_closure/record.rst>`_,
 `r07_release <r07_release/record.rst>`_,
 `r08_signoff <r08_signoff/record.rst>`_ (with its trial),
-`r09_release <r09_release/record.rst>`_ (not finished),
+`r09_release <r09_release/record.rst>`_ (release 1.1, with two earlier runs that did not finish),
 `r10_eco1_trial <r10_eco1_trial/record.rst>`_.
