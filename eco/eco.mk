@@ -9,14 +9,15 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_COPIES  := $(sort $(wildcard rtl/*.sv tb/* tests/cases/*.hex tests/cases/*/*))
 ECO_OPENROAD := FLOW_DIR=$(ECO_OUT) $(ROUTE_OPENROAD)
 
-.PHONY: eco1 eco-src eco-synth eco-cones eco-functional eco-extract eco-repair eco-final eco-gds eco-views eco-scan-sim eco-check-floorplan \
+.PHONY: eco1 eco-src eco-synth eco-cones eco-functional eco-extract eco-repair eco-shift eco-final eco-gds eco-views eco-scan-sim eco-check-floorplan \
   eco-reset-sim eco-pad-em eco-clock-tree signoff-eco1
 eco-src: $(ECO_OUT)/src.sha256
 eco-synth: $(ECO_OUT)/1_synth.v $(ECO_OUT)/1_synth_names.rpt
 eco-cones: $(ECO_OUT)/7_1_cones.tcl
 eco-functional: $(ECO_OUT)/7_2_functional.odb
 eco-extract: $(ECO_OUT)/7_2_functional_slow.spef
-eco-repair: $(ECO_OUT)/6_1_fill.odb
+eco-repair: $(ECO_OUT)/7_3_repair.odb
+eco-shift: $(ECO_OUT)/6_1_fill.odb
 eco-final: $(ECO_OUT)/6_final.odb $(ECO_OUT)/6_final_new_paths.rpt
 eco-gds: $(ECO_OUT)/6_final.gds
 eco-views: $(ECO_OUT)/6_views.done
@@ -65,12 +66,22 @@ $(eval $(call eco_stage,7_2_extract,$(ECO_OUT)/7_2_functional.odb $(SDC) $(CORNE
 $(ECO_OUT)/7_2_functional_slow.spef: $(ECO_OUT)/7_2_extract.digest
 	EXTRACT=7_2_functional $(ECO_OPENROAD) -log $(ECO_OUT)/7_2_extract.log flow/extract.tcl
 
-# timing of the new paths on the extracted wires, and repair where they need it; the result is the
-# final stage's input
+# timing of the new paths on the extracted wires, and repair where they need it
 export ECO_LONG_NET := 150
 $(eval $(call eco_stage,7_3_repair,$(ECO_OUT)/7_2_functional.odb $(ECO_OUT)/7_2_functional_slow.spef $(ECO_OUT)/7_1_cones.tcl $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_common.tcl eco/eco_repair.tcl,$(ECO_GRT_VARS) HOLD_MARGIN ECO_SETUP_MARGIN ECO_LONG_NET ECO_FILL_PREFIX,$(ECO_BASE)/6_final_slow.spef $(ECO_BASE)/6_final_fast.spef))
-$(ECO_OUT)/6_1_fill.odb: $(ECO_OUT)/7_3_repair.digest
+$(ECO_OUT)/7_3_repair.odb: $(ECO_OUT)/7_3_repair.digest
 	ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_OUT)/7_3_repair.log eco/eco_repair.tcl
+
+$(eval $(call eco_stage,7_3_extract,$(ECO_OUT)/7_3_repair.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
+$(ECO_OUT)/7_3_repair_slow.spef: $(ECO_OUT)/7_3_extract.digest
+	EXTRACT=7_3_repair $(ECO_OPENROAD) -log $(ECO_OUT)/7_3_extract.log flow/extract.tcl
+
+# shift-mode hold of the new registers, from the shift constraints alone as in the base's shift ECO;
+# the result is the final stage's input
+export ECO_HOLD_CELL := sg13g2_dlygate4sd3_1
+$(eval $(call eco_stage,7_4_shift,$(ECO_OUT)/7_3_repair.odb $(ECO_OUT)/7_3_repair_slow.spef $(ECO_OUT)/7_1_cones.tcl $(SHIFT_SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl eco/eco_common.tcl eco/eco_shift.tcl,$(ECO_GRT_VARS) HOLD_MARGIN ECO_HOLD_CELL ECO_FILL_PREFIX SHIFT_SDC))
+$(ECO_OUT)/6_1_fill.odb: $(ECO_OUT)/7_4_shift.digest
+	ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD) -log $(ECO_OUT)/7_4_shift.log eco/eco_shift.tcl
 
 $(eval $(call eco_stage,6_final,$(ECO_OUT)/6_1_fill.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/final.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/6_final.digest

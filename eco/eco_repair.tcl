@@ -149,7 +149,6 @@ if {[dict size $slow_nets] > 0 || $setup < $::env(ECO_SETUP_MARGIN) || $hold < $
   restore_eco_fillers
 }
 
-filler_placement -prefix $::env(ECO_FILL_PREFIX)placed_ $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-write_checkpoint 6_1_fill.odb
+write_checkpoint 7_3_repair.odb

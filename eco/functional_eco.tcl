@@ -459,7 +459,6 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-set scan_enable [[[find_inst u_pad_scan_en/u_cell] findITerm p2c] getNet]
 foreach flop $new_flops {
   set root [clock_root [[$flop findITerm CLK] getNet]]
   set best {}
@@ -484,7 +483,9 @@ foreach flop $new_flops {
   $scan_in disconnect
   [$flop findITerm SCD] connect $scan_net
   $scan_in connect [[$flop findITerm Q] getNet]
-  connect_nearest_copy [$flop findITerm SCE] $scan_enable
+  # The scan enable comes from the net of the register ahead in the chain, whose shift-mode hold the
+  # base has repaired. Taken from the pad's own net, it missed hold by 2.4 ns at the slow corner.
+  connect_nearest_copy [$flop findITerm SCE] [[$host findITerm SCE] getNet]
   lset chains $c 2 [linsert [lindex $chains $c 2] [expr {$k + 1}] [$flop getName]]
   puts [format "scan: %s in chain %d after %s, %.1f um away" [$flop getName] $c [$host getName] [microns $best_distance]]
 }
