@@ -18,14 +18,25 @@ lift_fillers
 read_extracted 7_3_repair
 report_corner_slack eco_shift
 
+# The new paths in shift mode: into the new registers (D, SCD, SCE), into the changed inputs, and
+# from the new registers to the pins that they drive. In shift mode the spi domain runs on clk
+# through the test clock mux, so host_rdata[40] from u_spi missed hold there by 7 ps.
 proc shift_hold_pins {} {
   set pins {}
   foreach entry $::eco_flops {
+    set flop [db_name [lindex $entry 0]]
     foreach pin {D SCD SCE} {
-      lappend pins [get_pins [db_name [lindex $entry 0]]/$pin]
+      lappend pins [get_pins $flop/$pin]
+    }
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $flop/Q]] -filter "direction == input"] {
+      lappend pins $load
     }
   }
-  return $pins
+  foreach entry $::eco_changed_inputs {
+    lassign $entry name pin
+    lappend pins [get_pins [db_name $name]/$pin]
+  }
+  return [lsort -unique $pins]
 }
 
 proc report_shift_hold {file} {
