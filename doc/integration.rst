@@ -286,46 +286,53 @@ Scan
 
 Every register is a scan flip-flop, and the flow stitches the registers into
 six chains after global placement. Chain i enters on adc_sd[i] and leaves
-through the test mux of its output pad. On the last build each chain holds
-1,421 registers (8,526 in all) in revision 0. Revision 1 adds eight
-registers, which its ECO stitches into the chains nearest to them, so some
-chains grow by a few registers while staying within 5% of each other. The
-table gives revision 0. The lengths of revision 1 come from its own database
-and are listed in its ``vmu_chip_scan_chains.tsv``, and the tester shifts for
-as many cycles as the longest chain holds.
+through the test mux of its output pad. In revision 0 (release 1.1, run
+r09) each chain holds 1,421 registers, 8,526 in all. Revision 1 adds eight
+registers, which its ECO stitches into the chains nearest to them, so chains
+1, 2 and 5 grow while all six stay within 5% of each other (run r11). The
+tester shifts for as many cycles as the longest chain holds, 1,425 in
+revision 1. Each revision's ``vmu_chip_scan_chains.tsv`` in its hand-off
+folder lists the chains register by register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 30 28
+   :widths: 10 26 26 19 19
 
    * - Chain
      - Scan in (lead)
      - Scan out (lead)
-     - Registers
+     - Registers, revision 0
+     - Registers, revision 1
    * - 0
      - adc_sd[0] (12)
      - adc_bclk (14)
+     - 1,421
      - 1,421
    * - 1
      - adc_sd[1] (11)
      - adc_fs (13)
      - 1,421
+     - 1,423
    * - 2
      - adc_sd[2] (10)
      - irq (37)
      - 1,421
+     - 1,425
    * - 3
      - adc_sd[3] (9)
      - bist_done (38)
+     - 1,421
      - 1,421
    * - 4
      - adc_sd[4] (6)
      - spi_miso (48)
      - 1,421
+     - 1,421
    * - 5
      - adc_sd[5] (5)
      - bist_fail (52)
      - 1,421
+     - 1,423
 
 test_mode selects the scan configuration:
 
@@ -371,7 +378,7 @@ of the pad list:
    only while rst_n is low. rst_n stays high during shift and capture, since
    in test mode it resets every register directly.
 2. Shift with scan_en high for as many clk cycles as the longest chain holds
-   (1,421 in revision 0). The scan outputs show the last register of each
+   (1,421 in revision 0, 1,425 in revision 1). The scan outputs show the last register of each
    chain from the start, and each rising edge of clk moves the next one to
    the pad.
 3. Capture with scan_en low for one clk cycle.

@@ -119,6 +119,15 @@ without the macros and pads.
      - 0 (incremental)
      - not run
      - 212 cells added (92 logic, 120 fill) and 162 removed (19 gates, 143 fill)
+   * - r11_eco1
+     - 1d7f72d (ECO stages) on a copy of r09's final database
+     - revision 1 by functional ECO with buffers at the drivers, the neighbours' scan enable and a shift hold stage; GDS, views, whole sign-off recorded (SIGNOFF PASS), own checks, hand-off; not a clean run
+     - +0.059 (new paths +1.92 or more)
+     - 0.000
+     - +0.041 (slow), +0.041 (fast); shift +0.041 (fast, slow), +0.040 (typical)
+     - 0 (incremental)
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,138,055; frozen figures 74 cells added, 19 removed, none moved
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -129,4 +138,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r07_release <r07_release/record.rst>`_,
 `r08_signoff <r08_signoff/record.rst>`_ (with its trial),
 `r09_release <r09_release/record.rst>`_ (release 1.1, with two earlier runs that did not finish),
-`r10_eco1_trial <r10_eco1_trial/record.rst>`_.
+`r10_eco1_trial <r10_eco1_trial/record.rst>`_,
+`r11_eco1 <r11_eco1/record.rst>`_ (with the stopped clean run of 5cf183d).

@@ -86,7 +86,7 @@ A release is named by its commits, since the repository carries no tag.
 |---|---|---|---|---|
 | 1.0 | flow 0543e18, sign-off configuration 0c0e0ca | 0cfc942 | r07 | SIGNOFF OPEN (electrical), not signed off; superseded |
 | 1.1 | 8d2c073 (revision 0) | f50672f, which adds runs/r09_release and these documents on top of 8d2c073 | r09 | SIGNOFF PASS, and with --release |
-| 1.2 | revision 1 by ECO on 1.1's database | not made | r11 running | none yet |
+| 1.2 | revision 1 by ECO on 1.1's database | not made | r11 (trial on a copy of r09's database, not a clean run) | none yet |
 
 Release 1.1 repeats r08's signed-off chip exactly. r08 itself is no release,
 because it was built at 71857b6 and brought forward to fd430be before its
@@ -94,10 +94,11 @@ sign-off ran.
 
 Revision 1 adds STATUS.LOCKED, bit 11 of IRQ_ENABLE and ID.REVISION by a
 functional ECO on the final database of revision 0 (section Revision 1
-below). Its RTL and bench pass under the sign-off command in CI. Run r11,
-one `make signoff` of 5cf183d from an empty build folder, builds release 1.1's
-database again and revision 1 on it; until its sign-off of revision 1 ends,
-revision 1 is not signed off and release 1.2 is not made.
+below). On a copy of release 1.1's database (run r11, scripts of 1d7f72d)
+its sign-off gives SIGNOFF PASS and the project's own checks pass. Release
+1.2 needs one `make signoff` of a clean checkout that builds both levels, and
+that run has not been made, so revision 1 is not signed off and release 1.2
+is not made.
 
 Nothing is open in the sign-off of release 1.1. Weaknesses outside the sign-off's checks:
 - the kit's own SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid in
@@ -122,7 +123,11 @@ Nothing is open in the sign-off of release 1.1. Weaknesses outside the sign-off'
 - setup closes with 59 ps to spare (the resampler's lane 0 accumulator, from
   stage_valid[6]). The routed design starts 2.2 ns short on shaft 3's angle
   clock, whose cells the placer splits between channels R and F, and only
-  the ECO rounds and the resize step on the extracted wires recover it.
+  the ECO rounds and the resize step on the extracted wires recover it;
+- `duplicates` pairs eco/eco.mk's GDS and hand-off recipes with the base's
+  (Makefile, flow/handoff.mk) and the first lines of eco/eco_shift.tcl with
+  flow/shift_eco.tcl. They were left apart so that the base's files stay as
+  release 1.1 built them.
 
 ## Revision 1 (ECO 1)
 
@@ -142,21 +147,43 @@ eco/eco_repair.tcl repairs only new paths, with every base cell held, and
 the final, GDS and view stages follow as in the base. signoff/vmu_chip_eco1.toml
 signs it off with the chip's locked limits and a [frozen] table.
 
-The first trial, r10 (runs/r10_eco1_trial/record.rst), ran `make eco1` on
-the final database of the second r09 run, whose figures repeat r08's. The
-functional ECO added 86 cells and removed 19, with 157 nets routed again and
-the chains at 1,421 to 1,425 flops. The lock path from u_tach to u_host first
-missed setup by 2.432 ns on two weak new gates driving about 550 um each, and
-a strong buffer at the driver of every new net over 150 um took it to an
-estimated +1.181 ns before routing. On the extracted final wires it still
-misses by 0.318 ns, because one of those buffers was put halfway along its
-net and left a gate of drive 1 driving about 275 um; the buffer of such a net
-belongs next to its driver, which is the next attempt. The sign-off's frozen
-check alone passed on that database (7 of 7; 70 cells added, 19 removed,
-none moved or resized, 265 nets rerouted).
-Revision 1 has not been through `signoff run signoff/vmu_chip_eco1.toml`
-as a whole, nor through the project's own checks. Release 1.2 is therefore
-not made.
+eco/eco_repair.tcl puts a strong buffer next to the driver of every new net
+over its slew or capacitance limit or longer than 150 um, then repairs only
+the new paths with every base cell held. eco/eco_shift.tcl judges the new
+paths in shift mode, with the shift constraints alone, and puts a delay cell
+ahead of a pin short of the hold margin. The ECO's own fill cells are named
+eco1_fill_*.
+
+The first trial, r10 (runs/r10_eco1_trial/record.rst), missed setup at
+``u_host/locked`` by 0.318 ns, because a buffer stood halfway along a net of
+a drive-1 gate. Run r11 (runs/r11_eco1/record.rst) ran the ECO three times
+on copies of r09's final database. With the buffers at the drivers (5cf183d)
+the lock path met setup by 2.47 ns, but the whole sign-off failed shift-mode
+hold at the new registers' SCE pins by up to 2.401 ns, since they hung on the
+scan_en pad's own net. With the scan enable of their chain neighbours and
+the shift hold stage (746e19f, 1d7f72d), one delay cell ahead of
+host_rdata[40] and no other change, the result is
+
+    SIGNOFF PASS vmu_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with the frozen figures 74 cells added, 19 removed, none resized or moved and
+250 nets rerouted, the new paths' worst setup +1.92 ns
+(host_rdata[40]) and the chip's +0.059 ns and +0.041 ns, and six chains of
+1,421 to 1,425 registers. The project's own checks pass on that database
+(floorplan 56 ok and 0 failed, scan simulation 12, reset simulation 12, pad
+electromigration 10, clock tree at slow and fast), and `make handoff-eco1`
+wrote and read back its 14 files.
+
+Open for revision 1:
+- release 1.2: one `make signoff` of a clean checkout at 1d7f72d or later,
+  then `signoff run --release` on both levels and `make handoff`. A clean run
+  of 5cf183d was started and stopped in the base's resize step once the shift
+  hold miss was known. A full run takes about 4 h on this machine, and the
+  fixed scripts were ready too late for it to end before this state landed;
+- the ECO's antenna rounds inside route_changes (flow/routing.tcl, a base
+  script that the ECO must not change) still name their gap fill ECO_FILL_n.
+  In r11 none of these names met a base cell elsewhere (a listing of both
+  databases found no moved cell), but the scheme does not rule it out.
 
 ## Building and testing
 
@@ -171,7 +198,7 @@ the flow through placement (`make ci-flow`), the early sign-off on the placed
 database and the floorplan check, then makes revision 1's patched copy
 (`make eco-src`) and runs its bench and mutants
 (`signoff run signoff/vmu_chip_eco1.toml --only lock,design,bench,coverage,mutants`),
-and ends with `N passed, N failed` (8 passed, 0 failed on a fresh clone of 5b4b1b0 with an empty HOME, about 25 min).
+and ends with `N passed, N failed` (8 passed, 0 failed on a fresh clone of 1d7f72d with an empty HOME, 12 min 39 s).
 `make signoff` builds the design to GDS and views, runs the whole sign-off
 with `--record`, then the project's own checks (floorplan, scan simulation,
 reset simulation, pad electromigration, clock tree at slow and fast); it
@@ -198,7 +225,7 @@ fails unless the verdict is PASS or OPEN. It then does the same for revision
 | `make views` | routed, filled GDS with seal ring and the hand-off views in build/vmu_chip/views/ |
 | `make clock-tree` | insertion delay and skew of the routed tree by sink group, one corner a session (CLOCK_CORNER slow or fast) |
 | `make signoff` | all of the above and the whole sign-off, then the same for revision 1 (`make signoff-eco1`) |
-| `make eco1` | revision 1 on the base's final database: patched copy, synthesis, cones, placed and routed ECO, repair, final database and GDS in build/vmu_chip_eco1/ |
+| `make eco1` | revision 1 on the base's final database: patched copy, synthesis, cones, placed and routed ECO, repair, shift hold stage, final database and GDS in build/vmu_chip_eco1/ |
 | `make signoff-eco1` | views of revision 1, its sign-off (signoff/vmu_chip_eco1.toml) and the project's own checks on its database |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode and the scan chain listing, each read back, with a manifest, in build/vmu_chip/handoff/ |
 | `make handoff-eco1` | the same for revision 1 in build/vmu_chip_eco1/handoff/ (`make handoff` runs it too) |
