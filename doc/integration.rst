@@ -8,8 +8,10 @@ holds the pad ring of a 56-lead QFN and the core instance ``u_core``, with the
 ``u_core/u_avg0/u_macro``). The chip is a finished die with seal ring and
 fill. Its integration is at the package and board level.
 
-These notes describe revision 1 of the chip, release 1.2, which is made by a
-functional ECO on the routed database of revision 0 (releases 1.0 and 1.1).
+These notes describe revision 1 of the chip, which is made by a functional
+ECO on the routed database of revision 0 and is to go out as release 1.2.
+Revision 0 is releases 1.0 and 1.1, and release 1.1 (commit f50672f) is the
+signed-off one.
 Revision 1 adds an interrupt for a shaft that locks and a revision field in
 the ID register. Nothing changes for the board: leads, pad cells, board
 timing, loads and supplies are those of revision 0.
