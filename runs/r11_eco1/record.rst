@@ -142,6 +142,12 @@ and ``make handoff-eco1`` followed::
     pad electromigration: 10 passed, 0 failed (VDD pads 58.04 mA, VSS pads 58.04 mA)
     build/vmu_chip_eco1/handoff/manifest.tsv: 14 files, commit 746e19f8ac37c9cc92f19c1e3f0d1d3619e0b33a, tree dirty
 
+``signoff run signoff/vmu_chip_eco1.toml --release`` on the same files, with
+the release bars, then gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vmu_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
 The manifest calls the tree dirty because of the replaced script and of
 runs/signoff.csv, which ``--record`` rewrote. That file is kept here as
 signoff.csv, and the layout picture of the ECO's final database as
@@ -199,9 +205,8 @@ What was not run
 This is not release 1.2. Release 1.2 needs one ``make signoff`` of a clean
 checkout at 1d7f72d or later, which builds both levels and runs both
 sign-offs and the project's own checks, then ``signoff run --release`` on
-both configurations and ``make handoff``. That run takes about 4 h on this
+both configurations and ``make handoff``, all on the files of that one run. That run takes about 4 h on this
 machine, and the fixed scripts were ready too late for it to end before this
-record was written, so it was not started. ``signoff run
---release`` was not run on the ECO's files. ``duplicates`` pairs
+record was written, so it was not started. ``duplicates`` pairs
 eco/eco_shift.tcl's first lines (shift constraints and the incremental route)
 with flow/shift_eco.tcl, which the ECO must leave unchanged.

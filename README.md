@@ -171,8 +171,9 @@ with the frozen figures 74 cells added, 19 removed, none resized or moved and
 (host_rdata[40]) and the chip's +0.059 ns and +0.041 ns, and six chains of
 1,421 to 1,425 registers. The project's own checks pass on that database
 (floorplan 56 ok and 0 failed, scan simulation 12, reset simulation 12, pad
-electromigration 10, clock tree at slow and fast), and `make handoff-eco1`
-wrote and read back its 14 files.
+electromigration 10, clock tree at slow and fast), `make handoff-eco1`
+wrote and read back its 14 files, and `signoff run --release` on the same
+files gave SIGNOFF PASS with 31 passed.
 
 Open for revision 1:
 - release 1.2: one `make signoff` of a clean checkout at 1d7f72d or later,
