@@ -205,8 +205,9 @@ What was not run
 This is not release 1.2. Release 1.2 needs one ``make signoff`` of a clean
 checkout at 1d7f72d or later, which builds both levels and runs both
 sign-offs and the project's own checks, then ``signoff run --release`` on
-both configurations and ``make handoff``, all on the files of that one run. That run takes about 4 h on this
-machine, and the fixed scripts were ready too late for it to end before this
-record was written, so it was not started. ``duplicates`` pairs
+both configurations and ``make handoff``, all on the files of that one run.
+That run takes about 4 h on this machine, and the fixed scripts were ready
+too late for it to end before this record was written, so it was not
+started. ``duplicates`` pairs
 eco/eco_shift.tcl's first lines (shift constraints and the incremental route)
 with flow/shift_eco.tcl, which the ECO must leave unchanged.
