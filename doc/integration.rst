@@ -8,10 +8,9 @@ holds the pad ring of a 56-lead QFN and the core instance ``u_core``, with the
 ``u_core/u_avg0/u_macro``). The chip is a finished die with seal ring and
 fill. Its integration is at the package and board level.
 
-These notes describe revision 1 of the chip, which is made by a functional
-ECO on the routed database of revision 0 and is to go out as release 1.2.
-Revision 0 is releases 1.0 and 1.1, and release 1.1 (commit f50672f) is the
-signed-off one.
+These notes describe revision 1 of the chip, release 1.2, which is made by a
+functional ECO on the routed database of revision 0. Revision 0 is releases
+1.0 and 1.1.
 Revision 1 adds an interrupt for a shaft that locks and a revision field in
 the ID register. Nothing changes for the board: leads, pad cells, board
 timing, loads and supplies are those of revision 0.
@@ -51,7 +50,11 @@ Hand-off views
 date and collects the hand-off views in ``build/vmu_chip/handoff/``. The
 abstract, both netlists and the scan chain listing are written there from the
 final database (``6_final.odb``), and the other views are copied from the
-final GDS, the views stage and ``flow/sdc/``.
+final GDS, the views stage and ``flow/sdc/``. It then writes the same files
+for revision 1 from the ECO's final database in
+``build/vmu_chip_eco1/handoff/`` (``make handoff-eco1``), and these are the
+views of release 1.2. The constraint files are the same in both folders,
+and every other file is written from its own level's database.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +294,7 @@ six chains after global placement. Chain i enters on adc_sd[i] and leaves
 through the test mux of its output pad. In revision 0 (release 1.1, run
 r09) each chain holds 1,421 registers, 8,526 in all. Revision 1 adds eight
 registers, which its ECO stitches into the chains nearest to them, so chains
-1, 2 and 5 grow while all six stay within 5% of each other (run r11). The
+1, 2 and 5 grow while all six stay within 5% of each other (run r12). The
 tester shifts for as many cycles as the longest chain holds, 1,425 in
 revision 1. Each revision's ``vmu_chip_scan_chains.tsv`` in its hand-off
 folder lists the chains register by register.

@@ -10,8 +10,8 @@ reset and test controls complete the pins. Timing is given at the package pins.
 The internal behaviour behind these ports is specified in the Wartane-VMU
 Specification.
 
-This document describes revision 1 of the chip, which is to go out as
-release 1.2. Revision 0, releases 1.0 and 1.1, lacks STATUS.LOCKED, bit 11 of IRQ_ENABLE and
+This document describes revision 1 of the chip, release 1.2. Revision 0,
+releases 1.0 and 1.1, lacks STATUS.LOCKED, bit 11 of IRQ_ENABLE and
 ID.REVISION, and reads 0 in those bits. Pads, board timing and everything
 else are the same in both revisions.
 

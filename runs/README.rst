@@ -128,6 +128,15 @@ without the macros and pads.
      - 0 (incremental)
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,138,055; frozen figures 74 cells added, 19 removed, none moved
+   * - r12_release12
+     - c197101
+     - release 1.2: one make signoff from an empty build folder in a fresh clone, no restart; revision 0 and revision 1 by ECO on its database, GDS, views, whole sign-off of both levels recorded (SIGNOFF PASS), own checks on both, --release on both, hand-off of both
+     - +0.059 at both levels (revision 1's new paths +1.92 or more)
+     - 0.000
+     - +0.041 (slow), +0.041 (fast); shift +0.040 (typical), both levels
+     - 0 (revision 1: incremental)
+     - 0 router markers; LVS pass; DRC 0 markers, both levels
+     - 1,137,041 (revision 0) and 1,138,055 (revision 1); frozen figures 74 cells added, 19 removed, none moved
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -139,4 +148,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r08_signoff <r08_signoff/record.rst>`_ (with its trial),
 `r09_release <r09_release/record.rst>`_ (release 1.1, with two earlier runs that did not finish),
 `r10_eco1_trial <r10_eco1_trial/record.rst>`_,
-`r11_eco1 <r11_eco1/record.rst>`_ (with the stopped clean run of 5cf183d).
+`r11_eco1 <r11_eco1/record.rst>`_ (with the stopped clean run of 5cf183d),
+`r12_release12 <r12_release12/record.rst>`_ (release 1.2).

@@ -9,98 +9,103 @@ order from 1 to 32. A host loads the resampler coefficients and reads the
 averages over a mode-0 SPI slave. The chip runs at 115.2 MHz with 11 SRAM
 macros, full scan and a March C- memory BIST, in a pad ring for a 56-lead QFN.
 
-![routed layout](runs/r09_release/layout.png)
+![routed layout of revision 1](runs/r12_release12/layout.png)
 
 ## Targets and results
 
 Measured figures name the run (see runs/README.rst) and the commit they come
-from. r09 is release 1.1: one `make signoff` of 8d2c073 from an empty build
-folder in a fresh clone, with no restart, followed by `signoff run --release`
-and `make handoff` on the same files (runs/r09_release/record.rst). Every
-figure equals that of r08, the earlier signed-off run. Timing rests on the
-kit's SRAM Liberty at all three corners.
+from. The chip is revision 1, release 1.2, made by a functional ECO on the
+final database of revision 0 (section Revision 1 below). r12 is release 1.2:
+one `make signoff` of c197101 from an empty build folder in a fresh clone,
+with no restart, which built and signed off revision 0 (`vmu_chip`) and then
+revision 1 (`vmu_chip_eco1`) on its database, followed by
+`signoff run --release` on both configurations and `make handoff` on the same
+files (runs/r12_release12/record.rst). r09 is release 1.1, revision 0, and
+r12's `vmu_chip` repeats every one of its figures. Timing rests on the kit's
+SRAM Liberty at all three corners.
 
-| target (specification) | measured | run, commit |
+| target (specification) | release 1.2, `vmu_chip_eco1` (r12, c197101) | release 1.1, `vmu_chip` (r09, 8d2c073) |
 |---|---|---|
-| clk 115.2 MHz (8.68 ns), setup at slow 1.08 V 125 C with 5% OCV and 260 ps uncertainty | met: +0.059 ns in func and bist, no failing endpoint (r07 +0.104 ns) | r09, 8d2c073 |
-| hold at slow and fast, 50 ps uncertainty | met in every mode and corner, worst +0.040 ns (shift, typical) | r09, 8d2c073 |
-| port budgets: adc_sd 60 ns, adc_fs 70 ns, spi 10 ns; spi_miso 9 pF, other outputs 10 pF | sdc check 33 of 33, port skew within its bars at all corners | r09, 8d2c073 |
-| clock slew at most 150 ps | 127.8 ps at the typical corner, no register over (r07 76.1 ps) | r09, 8d2c073 |
-| slew, capacitance and fanout within the cells' limits | met: no pin over in any mode or corner, the 704 A_DOUT pins judged against the macro's 64 fF (heaviest extracted load 11.2 fF; r07: 3 slew pins, 5 A_DOUT pins over) | r09, 8d2c073 |
-| A_DOUT lands in a register at the pins, with nothing between | every one of the 704 A_DOUT nets goes to one register D pin, at most 38.8 um from its pin (r07: 79 nets buffered, 255 registers over 60 um away) | r09, 8d2c073 |
-| utilization 53% of the free core (cells after scan replacement) | 52.9% at the floorplan (judged); 61.4% on the final database, reported (clock tree 52,120, hold 36,673, repair 64,467, antenna diodes 2,553 um2 added) | r09, 8d2c073 |
-| outline (locked goal): die at most 7,044,000 um2 | 2,654 x 2,654 um (7,043,716 um2), core side fixed at 1,893.12 um | r09, 8d2c073 |
-| signals on Metal1 to Metal5, power on Metal5, TopMetal1, TopMetal2 | floorplan check 56 ok, 0 failed on the final database; no net above Metal5 | r09, 8d2c073 |
-| static IR drop 3% per rail | 0.573% on VDD and 0.453% on VSS at 70.43 mW of workload power | r09, 8d2c073 |
-| supply pads within DC electromigration limits | busiest pad 14.78 mA (u_pad_vss_2) against 270 mA; VDD pads 57.99 mA, VSS pads 57.98 mA in all (`make check-pad-em`, 10 passed) | r09, 8d2c073 |
-| six scan chains, lengths within 5% | 6 x 1,421 flops traced on the final database; flush and capture-and-unload pass on every chain (`make scan-sim`, 12 passed); reset simulation 12 passed | r09, 8d2c073 |
-| lane throughput, at most 16.0 cycles per sample (FIGURE lane_cycles) | 16.00 | r09, 8d2c073 (bench) |
-| one March C- pass within 6,000 cycles (FIGURE bist_cycles) | 5,147 on the RTL; the BIST run passes on the final netlist (gatesim, test=bist, four seeds) | r09, 8d2c073 |
-| bench, coverage, mutants under signoff | all runs pass; lines 98.5%, branches 97.7%; mutants 28/30 and 19/20 | r09, 8d2c073 |
-| cells: planned 32,000 (estimate), locked limit 64,000 | 61,428 after synthesis (56,756 logic cells, 8,526 registers) | r09, 8d2c073 |
-| DRC and LVS clean (IHP, no waiver) | LVS passes (27 of 27, macros and pads as black boxes); DRC: no marker in 863 rules with density (667 markers where bond pads meet their I/O cells lie inside the kit's black boxes and are not counted) | r09, 8d2c073 |
+| clk 115.2 MHz (8.68 ns), setup at slow 1.08 V 125 C with 5% OCV and 260 ps uncertainty | met: +0.059 ns in func and bist; the new paths +1.92 ns or more | met: +0.059 ns, no failing endpoint |
+| hold at slow and fast, 50 ps uncertainty | met in every mode and corner, worst +0.040 ns (shift, typical) | met, worst +0.040 ns (shift, typical) |
+| port budgets: adc_sd 60 ns, adc_fs 70 ns, spi 10 ns; spi_miso 9 pF, other outputs 10 pF | sdc check 33 of 33, port skew within its bars at all corners | the same |
+| clock slew at most 150 ps | 127.8 ps at the typical corner | 127.8 ps at the typical corner |
+| slew, capacitance and fanout within the cells' limits | met: no pin over in any mode or corner, the 704 A_DOUT pins judged against the macro's 64 fF | the same (heaviest A_DOUT load 11.2 fF) |
+| A_DOUT lands in a register at the pins, with nothing between | all 704 A_DOUT nets, each to one register D pin (floorplan check) | the same, at most 38.8 um from its pin |
+| utilization 53% of the free core (cells after scan replacement) | the base's floorplan (52.9%); 74 cells added on the final database | 52.9% at the floorplan; 61.4% on the final database, reported |
+| outline (locked goal): die at most 7,044,000 um2 | 2,654 x 2,654 um (7,043,716 um2) | the same |
+| signals on Metal1 to Metal5, power on Metal5, TopMetal1, TopMetal2 | floorplan check 56 ok, 0 failed on the final database | floorplan check 56 ok, 0 failed |
+| static IR drop 3% per rail | 0.573% on VDD, 0.454% on VSS at 70.50 mW of workload power | 0.573% on VDD, 0.453% on VSS at 70.43 mW |
+| supply pads within DC electromigration limits | busiest pad 14.80 mA (u_pad_vss_2) against 270 mA; VDD pads 58.04 mA, VSS pads 58.04 mA in all (10 passed) | busiest pad 14.78 mA against 270 mA (10 passed) |
+| six scan chains, lengths within 5% | chains of 1,421, 1,423, 1,425, 1,421, 1,421 and 1,423 flops (8,534); scan simulation 12 passed; reset simulation 12 passed | 6 x 1,421 flops; scan simulation 12 passed; reset simulation 12 passed |
+| lane throughput, at most 16.0 cycles per sample (FIGURE lane_cycles) | 16.00 | 16.00 |
+| one March C- pass within 6,000 cycles (FIGURE bist_cycles) | 5,147 on the RTL; the BIST run passes on the final netlist | 5,147; passes on the final netlist |
+| bench, coverage, mutants under signoff | all runs pass, on the patched RTL and, in gatesim (16 of 16), on the final netlist; lines 98.5%, branches 97.7%; mutants 93.3%, control 95.0% | all runs pass; lines 98.5%, branches 97.7%; mutants 28/30 and 19/20 |
+| cells: planned 32,000 (estimate), locked limit 64,000 | 61,387 after synthesis of the patched RTL (8,534 registers); the database adds 74 cells to the base's | 61,428 after synthesis |
+| DRC and LVS clean (IHP, no waiver) | LVS passes (27 of 27); DRC no marker in 863 rules with density | the same |
+| ECO goals on the frozen figures (revision 1 only) | 74 cells added (at most 120), 19 removed (at most 19), 0 moved (at most 0), 0 resized, 250 nets rerouted | not applicable |
 
 ## What is closed and what is open
 
-Wartane-VMU is **signed off** on run r09, release 1.1. `make signoff` of
-8d2c073 from an empty build folder in a fresh clone gives
+Wartane-VMU revision 1 is **signed off** on run r12, release 1.2. One
+`make signoff` of c197101 from an empty build folder in a fresh clone gives
 
     SIGNOFF PASS vmu_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS vmu_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and the project's own checks pass on its final database: the floorplan
-check (56 ok, 0 failed, the read-data registers of all 11 macros included),
-the scan simulation (12 passed, 6 x 1,421 flops), the reset simulation (12
-passed), the pad electromigration check (10 passed) and the clock tree
-measure at slow and fast. signoff/pending is empty and has been removed.
-`signoff run --release` on the same files, with the release bars, gives
+and the project's own checks pass on both final databases: the floorplan
+check (56 ok, 0 failed on each), the scan simulation (12 passed on each,
+6 x 1,421 flops in revision 0, 1,421 to 1,425 flops in revision 1), the reset
+simulation (12 passed on each), the pad electromigration check (10 passed on
+each) and the clock tree measure at slow and fast. signoff/pending does not
+exist. `signoff run --release` on the same files, with the release bars,
+gives
 
     SIGNOFF PASS vmu_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS vmu_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-Closed on r09: setup and hold in every mode and corner; clock slew and port
-skew; slew, capacitance and fanout; the bench, coverage and mutants;
-crossings, structure, equivalence, RTL against the final netlist, gate-level
-simulation (the BIST pass included); LVS, DRC, routing, grid, macros,
-antennas, power and IR; the port budgets with spi_miso at 9 pF; the goals
-(lane cycles, BIST cycles, die area); the read data in a register at every
-macro's pins; `make handoff` on the final database (14 files, each read back
-by KLayout, OpenROAD or OpenSTA, with a manifest at 8d2c073, tree clean).
+Closed on r12, at both levels: setup and hold in every mode and corner;
+clock slew and port skew; slew, capacitance and fanout; the bench, coverage
+and mutants; crossings, structure, equivalence, RTL against the final
+netlist, gate-level simulation (the BIST pass included, and the revision 1
+cases on the ECO's netlist); LVS, DRC, routing, grid, macros, antennas,
+power and IR; the port budgets with spi_miso at 9 pF; the goals (lane
+cycles, BIST cycles, die area, and for revision 1 the frozen figures); the
+read data in a register at every macro's pins; `make handoff` on both final
+databases (14 files each, each read back by KLayout, OpenROAD or OpenSTA,
+with a manifest at c197101, tree clean).
 
 The macro's 64 fF limit on A_DOUT is held by two checks. OpenSTA ignores a
 capacitance limit set on a macro's pin, so both mode SDCs set
 `set_max_capacitance 0.064` on each SRAM macro cell, which the sign-off's
-electrical check applies to all 704 A_DOUT pins (28 of 28 passed on r09).
-On r08's files a trial limit of 4 fF failed all 704 pins (worst load
-11.24 fF at slow), so the limit is read. The floorplan check's read-data item
-also judges each A_DOUT net's extracted load against 64 fF (heaviest 11.2 fF
-on r09), and fails for all 11 macros on a SPEF whose capacitance unit was
-changed to 20 pF. The clock slew of 127.8 ps has a known cause, given in
-doc/floorplan.rst (section Clock tree): a register that r07's clock-slew step
-gave a leaf buffer lies on a long leaf net since r08, where the step's
-0.17 ns threshold was not reached.
+electrical check applies to all 704 A_DOUT pins. On r08's files a trial
+limit of 4 fF failed all 704 pins (worst load 11.24 fF at slow), so the limit
+is read. The floorplan check's read-data item also judges each A_DOUT net's
+extracted load against 64 fF (heaviest 11.2 fF on r09 and r12), and fails for
+all 11 macros on a SPEF whose capacitance unit was changed to 20 pF. The
+clock slew of 127.8 ps has a known cause, given in doc/floorplan.rst (section
+Clock tree): a register that r07's clock-slew step gave a leaf buffer lies on
+a long leaf net since r08, where the step's 0.17 ns threshold was not
+reached.
 
 ## Releases
 
 A release is named by its commits, since the repository carries no tag.
 
-| release | commit built | release commit | run | verdict |
-|---|---|---|---|---|
-| 1.0 | flow 0543e18, sign-off configuration 0c0e0ca | 0cfc942 | r07 | SIGNOFF OPEN (electrical), not signed off; superseded |
-| 1.1 | 8d2c073 (revision 0) | f50672f, which adds runs/r09_release and these documents on top of 8d2c073 | r09 | SIGNOFF PASS, and with --release |
-| 1.2 | revision 1 by ECO on 1.1's database | not made | r11 (trial on a copy of r09's database, not a clean run) | none yet |
+| release | level | commit built | release commit | run | verdict |
+|---|---|---|---|---|---|
+| 1.0 | `vmu_chip`, revision 0 | flow 0543e18, sign-off configuration 0c0e0ca | 0cfc942 | r07 | SIGNOFF OPEN (electrical), not signed off; superseded |
+| 1.1 | `vmu_chip`, revision 0 | 8d2c073 | f50672f, which adds runs/r09_release and documents on top of 8d2c073 | r09 | SIGNOFF PASS (29), and with --release (30) |
+| 1.2 | `vmu_chip`, revision 0, rebuilt as the ECO's base | c197101 | the commit that adds runs/r12_release12 and these documents on top of c197101 | r12 | SIGNOFF PASS (29), and with --release (30); every figure equals r09's |
+| 1.2 | `vmu_chip_eco1`, revision 1, the chip of this release | c197101 | the commit that adds runs/r12_release12 and these documents on top of c197101 | r12 | SIGNOFF PASS (30), and with --release (31) |
 
 Release 1.1 repeats r08's signed-off chip exactly. r08 itself is no release,
 because it was built at 71857b6 and brought forward to fd430be before its
-sign-off ran.
+sign-off ran. Release 1.2's revision 0 repeats release 1.1 exactly, layout
+picture included, and its revision 1 repeats the figures of the trial r11,
+which ran the same ECO scripts on a copy of r09's database.
 
-Revision 1 adds STATUS.LOCKED, bit 11 of IRQ_ENABLE and ID.REVISION by a
-functional ECO on the final database of revision 0 (section Revision 1
-below). On a copy of release 1.1's database (run r11, scripts of 1d7f72d)
-its sign-off gives SIGNOFF PASS and the project's own checks pass. Release
-1.2 needs one `make signoff` of a clean checkout that builds both levels, and
-that run has not been made, so revision 1 is not signed off and release 1.2
-is not made.
-
-Nothing is open in the sign-off of release 1.1. Weaknesses outside the sign-off's checks:
+Weaknesses outside the sign-off's checks:
 - the kit's own SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid in
   their leaf cell RM_IHPSG13_1P_BLDRV, 1,024 metal1_pin_Offgrid markers a
   macro (11,264 on the chip) when the kit's deck is run inside the macros;
@@ -124,6 +129,10 @@ Nothing is open in the sign-off of release 1.1. Weaknesses outside the sign-off'
   stage_valid[6]). The routed design starts 2.2 ns short on shaft 3's angle
   clock, whose cells the placer splits between channels R and F, and only
   the ECO rounds and the resize step on the extracted wires recover it;
+- the ECO's antenna rounds inside route_changes (flow/routing.tcl, a base
+  script that the ECO must not change) still name their gap fill ECO_FILL_n.
+  In r11 and r12 the frozen check found no base cell moved, but the scheme
+  does not rule out such a name meeting a base cell elsewhere;
 - `duplicates` pairs eco/eco.mk's GDS and hand-off recipes with the base's
   (Makefile, flow/handoff.mk) and the first lines of eco/eco_shift.tcl with
   flow/shift_eco.tcl. They were left apart so that the base's files stay as
@@ -134,57 +143,34 @@ Nothing is open in the sign-off of release 1.1. Weaknesses outside the sign-off'
 Revision 1 sets STATUS bit 11, LOCKED, when a shaft's lock state goes to
 locked, lets IRQ_ENABLE bit 11 pass it to irq, and reads 0x01 in ID bits
 47:40. doc/spec.rst and doc/interface.rst describe revision 1 as the current
-chip, and doc/design_review.rst keeps the review of the change (E1 to E8).
-The base's RTL, bench and scripts stay as they are, so make still builds
-revision 0 with the same stage digests. eco/rtl.patch and eco/tb.patch are
-applied by make to a copy in build/vmu_chip_eco1/src/, which eco/design.json
-names. eco/eco_cones.py compares the synthesis of that copy with the base's
-and writes the new registers and gates (8 registers and 52 gates, 19 old
-gates left without a load), and eco/functional_eco.tcl places them in free
-sites on the base's final database, stitches the new scan flops into the
-nearest chains, clocks them from nearby leaves, and routes the changed nets.
-eco/eco_repair.tcl repairs only new paths, with every base cell held, and
-the final, GDS and view stages follow as in the base. signoff/vmu_chip_eco1.toml
-signs it off with the chip's locked limits and a [frozen] table.
-
-eco/eco_repair.tcl puts a strong buffer next to the driver of every new net
-over its slew or capacitance limit or longer than 150 um, then repairs only
-the new paths with every base cell held. eco/eco_shift.tcl judges the new
-paths in shift mode, with the shift constraints alone, and puts a delay cell
-ahead of a pin short of the hold margin. The ECO's own fill cells are named
-eco1_fill_*.
+chip and say what revision 0 lacks, and doc/design_review.rst keeps the
+review of the change (E1 to E8). The base's RTL, bench and scripts stay as
+they are, so make still builds revision 0 with the same stage digests.
+eco/rtl.patch and eco/tb.patch are applied by make to a copy in
+build/vmu_chip_eco1/src/, which eco/design.json names. eco/eco_cones.py
+compares the synthesis of that copy with the base's and writes the new
+registers and gates (8 registers and 52 gates, 19 old gates left without a
+load), and eco/functional_eco.tcl places them in free sites on the base's
+final database, stitches the new scan flops into the nearest chains with the
+scan enable of their chain neighbours, clocks them from nearby leaves, and
+routes the changed nets. eco/eco_repair.tcl puts a strong buffer next to the
+driver of every new net over its slew or capacitance limit or longer than
+150 um, then repairs only the new paths with every base cell held.
+eco/eco_shift.tcl judges the new paths, the changed inputs and the pins
+that new registers drive in shift mode, with the shift constraints alone,
+and puts a delay cell ahead of a pin short of the hold margin. The final,
+GDS and view stages follow as in the base, with the ECO's own fill named
+eco1_fill_*. signoff/vmu_chip_eco1.toml signs it off with the chip's locked
+limits and a [frozen] table.
 
 The first trial, r10 (runs/r10_eco1_trial/record.rst), missed setup at
 ``u_host/locked`` by 0.318 ns, because a buffer stood halfway along a net of
-a drive-1 gate. Run r11 (runs/r11_eco1/record.rst) ran the ECO three times
-on copies of r09's final database. With the buffers at the drivers (5cf183d)
-the lock path met setup by 2.47 ns, but the whole sign-off failed shift-mode
-hold at the new registers' SCE pins by up to 2.401 ns, since they hung on the
-scan_en pad's own net. With the scan enable of their chain neighbours and
-the shift hold stage (746e19f, 1d7f72d), one delay cell ahead of
-host_rdata[40] and no other change, the result is
-
-    SIGNOFF PASS vmu_chip_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
-
-with the frozen figures 74 cells added, 19 removed, none resized or moved and
-250 nets rerouted, the new paths' worst setup +1.92 ns
-(host_rdata[40]) and the chip's +0.059 ns and +0.041 ns, and six chains of
-1,421 to 1,425 registers. The project's own checks pass on that database
-(floorplan 56 ok and 0 failed, scan simulation 12, reset simulation 12, pad
-electromigration 10, clock tree at slow and fast), `make handoff-eco1`
-wrote and read back its 14 files, and `signoff run --release` on the same
-files gave SIGNOFF PASS with 31 passed.
-
-Open for revision 1:
-- release 1.2: one `make signoff` of a clean checkout at 1d7f72d or later,
-  then `signoff run --release` on both levels and `make handoff`. A clean run
-  of 5cf183d was started and stopped in the base's resize step once the shift
-  hold miss was known. A full run takes about 4 h on this machine, and the
-  fixed scripts were ready too late for it to end before this state landed;
-- the ECO's antenna rounds inside route_changes (flow/routing.tcl, a base
-  script that the ECO must not change) still name their gap fill ECO_FILL_n.
-  In r11 none of these names met a base cell elsewhere (a listing of both
-  databases found no moved cell), but the scheme does not rule it out.
+a drive-1 gate. The trial r11 (runs/r11_eco1/record.rst) on copies of r09's
+database then found, and fixed, a shift-mode hold miss of up to 2.401 ns at
+the new registers' SCE pins, which hung on the scan_en pad's own net. r12
+(runs/r12_release12/record.rst) is the clean run of release 1.2. Its ECO
+added 74 cells and removed 19, moved and resized none and rerouted 250 nets,
+and the new paths meet setup by 1.92 ns or more (host_rdata[40], behind its delay cell) on the final extracted wires, with every figure equal to r11's.
 
 ## Building and testing
 
@@ -204,9 +190,11 @@ and ends with `N passed, N failed` (8 passed, 0 failed on a fresh clone of 1d7f7
 with `--record`, then the project's own checks (floorplan, scan simulation,
 reset simulation, pad electromigration, clock tree at slow and fast); it
 fails unless the verdict is PASS or OPEN. It then does the same for revision
-1 on the base's final database. On r09's machine (15 cores at 2.6 GHz, 4 and
-8 threads) the flow took 1 h 53 min to the final database and the whole
-`make signoff` of revision 0 2 h 50 min.
+1 on the base's final database. On r12's machine (15 cores at 2.6 GHz, 4 and
+8 threads) the whole `make signoff` took 4 h 51 min: 2 h 10 min to revision
+0's final database, 3 h 10 min to its sign-off and own checks, 51 min for the
+ECO stages, GDS and views of revision 1, and 50 min for its sign-off and own
+checks.
 
 | make target | result |
 |---|---|
