@@ -96,8 +96,8 @@ A release is named by its commits, since the repository carries no tag.
 |---|---|---|---|---|---|
 | 1.0 | `vmu_chip`, revision 0 | flow 0543e18, sign-off configuration 0c0e0ca | 0cfc942 | r07 | SIGNOFF OPEN (electrical), not signed off; superseded |
 | 1.1 | `vmu_chip`, revision 0 | 8d2c073 | f50672f, which adds runs/r09_release and documents on top of 8d2c073 | r09 | SIGNOFF PASS (29), and with --release (30) |
-| 1.2 | `vmu_chip`, revision 0, rebuilt as the ECO's base | c197101 | the commit that adds runs/r12_release12 and these documents on top of c197101 | r12 | SIGNOFF PASS (29), and with --release (30); every figure equals r09's |
-| 1.2 | `vmu_chip_eco1`, revision 1, the chip of this release | c197101 | the commit that adds runs/r12_release12 and these documents on top of c197101 | r12 | SIGNOFF PASS (30), and with --release (31) |
+| 1.2 | `vmu_chip`, revision 0, rebuilt as the ECO's base | c197101 | 87c74ee, which adds runs/r12_release12 and these documents on top of c197101 | r12 | SIGNOFF PASS (29), and with --release (30); every figure equals r09's |
+| 1.2 | `vmu_chip_eco1`, revision 1, the chip of this release | c197101 | 87c74ee, which adds runs/r12_release12 and these documents on top of c197101 | r12 | SIGNOFF PASS (30), and with --release (31) |
 
 Release 1.1 repeats r08's signed-off chip exactly. r08 itself is no release,
 because it was built at 71857b6 and brought forward to fd430be before its
