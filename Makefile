@@ -269,6 +269,14 @@ scan-sim:
 reset-sim:
 	python3 scripts/reset_sim/reset_sim.py --db "$(SIM_DB)" $(if $(filter 1,$(RESET_BREAK)),--break)
 
+# a chip reset that meets a memory write, swept around the macro's clock edge, on each wrapper's RTL
+# and its timed netlist (Icarus)
+MEM_RESET_RTL ?= rtl
+
+.PHONY: mem-reset
+mem-reset:
+	python3 scripts/mem_reset/mem_reset.py --rtl $(MEM_RESET_RTL) --work $(OUT)/mem_reset
+
 # supply pad current against the DC current limits of the pad pins, straps and via arrays
 EM_DB     ?= $(firstword $(shell ls -t $(OUT)/6_final.odb $(OUT)/3_3_place.odb 2>/dev/null))
 IR_DIR    ?= build/signoff/vmu_chip/ir
@@ -303,10 +311,9 @@ signoff: $(OUT)/6_views.done
 	$(MAKE) check-floorplan CHECK_DB=$(OUT)/6_final.odb CHECK_SPEF=$(OUT)/6_final_slow.spef
 	$(MAKE) scan-sim SIM_DB=$(OUT)/6_final.odb
 	$(MAKE) reset-sim SIM_DB=$(OUT)/6_final.odb
+	$(MAKE) mem-reset
 	$(MAKE) check-pad-em EM_DB=$(OUT)/6_final.odb
 	$(MAKE) clock-tree CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=slow
 	$(MAKE) clock-tree CLOCK_DB=$(OUT)/6_final.odb CLOCK_CORNER=fast
 	python3 -c 'import json, sys; verdict = json.load(open("build/signoff/vmu_chip/report.json"))["verdict"]; print("sign-off verdict:", verdict); sys.exit(verdict not in ("PASS", "OPEN"))'
-	$(MAKE) signoff-eco1
 include flow/handoff.mk
-include eco/eco.mk

@@ -40,7 +40,8 @@
       "+test=resets",
       "+test=aligned",
       "+test=limits",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=locked"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,7 +35,6 @@ handoff: $(OUT)/6_final.odb $(OUT)/6_final.gds $(OUT)/6_views.done
 	$(check_handoff_views)
 	python3 scripts/handoff/manifest.py $(HANDOFF)
 	@echo "hand-off views and manifest in $(HANDOFF)"
-	$(MAKE) handoff-eco1
 
 handoff-views:
 	$(write_handoff_views)

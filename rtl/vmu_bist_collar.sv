@@ -34,15 +34,17 @@ module vmu_bist_collar #(
       macro_en <= 1'b0;
       macro_men <= 1'b0;
       macro_wen <= 1'b0;
-      macro_addr <= '0;
-      macro_value <= 1'b0;
     end else begin
       macro_en <= bist_en;
       macro_men <= bist_valid & in_depth;
       macro_wen <= bist_write;
-      macro_addr <= bist_addr[ADDR_WIDTH-1:0];
-      macro_value <= bist_value;
     end
+  end
+
+  // no reset on address and data, as in the wrapper's functional command
+  always_ff @(posedge clk) begin
+    macro_addr <= bist_addr[ADDR_WIDTH-1:0];
+    macro_value <= bist_value;
   end
 
   // read data reaches the wrapper's register two cycles after the pins

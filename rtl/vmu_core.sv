@@ -72,6 +72,7 @@ module vmu_core #(
   logic [1:0]  rev_averaged;
   logic [5:0]  drop_event;
   logic [5:0]  unlock_event;
+  logic [5:0]  lock_event;
   logic [1:0]  hold_drop_event;
 
   // adc receiver to ring and tach
@@ -204,7 +205,8 @@ module vmu_core #(
     .rsp_valid      (tach_rsp_valid),
     .rsp_data       (tach_rsp_data),
     .drop_event     (drop_event),
-    .unlock_event   (unlock_event)
+    .unlock_event   (unlock_event),
+    .lock_event     (lock_event)
   );
 
   vmu_resampler #(
@@ -375,6 +377,7 @@ module vmu_core #(
     .rev_averaged        (rev_averaged),
     .drop_event          (drop_event),
     .unlock_event        (unlock_event),
+    .lock_event          (lock_event),
     .hold_drop_event     (hold_drop_event),
     .irq                 (irq),
     .bus_write           (bus_write),

@@ -21,6 +21,7 @@ module vmu_host #(
   input  logic [1:0]  rev_averaged,
   input  logic [5:0]  drop_event,
   input  logic [5:0]  unlock_event,
+  input  logic [5:0]  lock_event,
   input  logic [1:0]  hold_drop_event,
   output logic        irq,
   output logic        bus_write,
@@ -40,6 +41,8 @@ module vmu_host #(
   input  logic [15:0] averager_rsp_data
 );
 
+  localparam logic [7:0] REVISION = 8'h02;
+
   typedef enum logic [1:0] {
     IDLE,
     CHECK,
@@ -54,13 +57,14 @@ module vmu_host #(
   logic        pipe_reset;
   logic [3:0]  exponent0;
   logic [3:0]  exponent1;
-  logic [10:0] irq_enable;
+  logic [11:0] irq_enable;
   logic        error;
   logic [1:0]  averaged;
   logic        drop;
   logic        unlock;
   logic        hold_drop;
-  logic [10:0] status;
+  logic        locked;
+  logic [11:0] status;
   logic [63:0] local_rdata;
   logic        register_page;
   logic        host_register;
@@ -78,7 +82,7 @@ module vmu_host #(
   logic        control_write;
   logic        status_write;
   logic        enable_write;
-  logic [10:0] status_clear;
+  logic [11:0] status_clear;
   logic        response_valid;
   logic [15:0] response_data;
   logic        shift;
@@ -98,7 +102,10 @@ module vmu_host #(
   // address decode
   assign register_page = bus_addr[15:8] == 8'h00;
   assign host_register = register_page && bus_addr[7:4] == 4'h0;
-  assign target_register = register_page && bus_addr[7:4] >= 4'h1 && bus_addr[7:4] <= 4'h4;
+  assign target_register = register_page && (bus_addr[7:1] == 7'h08
+                                           || bus_addr[7:4] == 4'h2 && bus_addr[2:1] != 2'b11
+                                           || bus_addr[7:1] == 7'h18
+                                           || bus_addr[7:1] == 7'h20);
   assign coef_memory = bus_addr[15:8] == 8'h01;
   assign avg_memory = bus_addr[15:11] == 5'b00000 && bus_addr[10:9] != 2'b00;
   assign ring_memory = bus_addr[15:10] == 6'b000010;
@@ -122,15 +129,15 @@ module vmu_host #(
   assign control_write = state == CHECK && allowed && host_register && bus_write && bus_addr[3:0] == 4'h1;
   assign status_write = state == CHECK && allowed && host_register && bus_write && bus_addr[3:0] == 4'h2;
   assign enable_write = state == CHECK && allowed && host_register && bus_write && bus_addr[3:0] == 4'h3;
-  assign status_clear = status_write ? host_rdata[10:0] : '0;
-  assign status = {bist_active, hold_drop, unlock, drop, averaged, held, bist_fail, bist_done, error};
+  assign status_clear = status_write ? host_rdata[11:0] : '0;
+  assign status = {locked, bist_active, hold_drop, unlock, drop, averaged, held, bist_fail, bist_done, error};
 
   always_comb begin
     case (bus_addr[2:0])
-      3'd0: local_rdata = {24'd0, 8'(LANES), 32'h564D5531};
+      3'd0: local_rdata = {16'd0, REVISION, 8'(LANES), 32'h564D5531};
       3'd1: local_rdata = {48'd0, exponent1, exponent0, 5'd0, hold_req, pipe_reset};
-      3'd2: local_rdata = {53'd0, status};
-      3'd3: local_rdata = {53'd0, irq_enable};
+      3'd2: local_rdata = {52'd0, status};
+      3'd3: local_rdata = {52'd0, irq_enable};
       3'd4: local_rdata = {45'd0, bist_active, bist_fail, bist_done, 5'd0, bist_fail_map};
       default: local_rdata = '0;
     endcase
@@ -235,12 +242,14 @@ module vmu_host #(
       drop <= 1'b0;
       unlock <= 1'b0;
       hold_drop <= 1'b0;
+      locked <= 1'b0;
     end else begin
       error <= state == CHECK && !allowed || error && !status_clear[0];
       averaged <= rev_averaged | averaged & ~status_clear[6:5];
       drop <= |drop_event || drop && !status_clear[7];
       unlock <= |unlock_event || unlock && !status_clear[8];
       hold_drop <= |hold_drop_event || hold_drop && !status_clear[9];
+      locked <= |lock_event || locked && !status_clear[11];
     end
   end
 
@@ -251,7 +260,7 @@ module vmu_host #(
       irq <= 1'b0;
     end else begin
       if (enable_write) begin
-        irq_enable <= host_rdata[10:0];
+        irq_enable <= host_rdata[11:0];
       end
       irq <= |(status & irq_enable);
     end

@@ -36,24 +36,24 @@ module vmu_sram_512x64 #(
     if (!rst_n) begin
       men <= 1'b0;
       wen <= 1'b0;
-      addr <= '0;
-      wdata <= '0;
     end else begin
       men <= mem_req;
       wen <= mem_write;
-      addr <= mem_addr;
-      wdata <= mem_wdata;
     end
+  end
+
+  // Address, data and mask have no reset. The chip reset is asserted without regard to clk, so it
+  // can reach these pins as the macro samples them; it then clears at most men and wen, and the
+  // operation is dropped or completed at the registered address.
+  always_ff @(posedge clk) begin
+    addr <= mem_addr;
+    wdata <= mem_wdata;
   end
 
   // a memory written only in whole words keeps no mask register
   if (MASKED) begin : masked
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        mask <= '0;
-      end else begin
-        mask <= mem_mask;
-      end
+    always_ff @(posedge clk) begin
+      mask <= mem_mask;
     end
   end else begin : unmasked
     assign mask = '1;

@@ -21,7 +21,8 @@ module vmu_tach (
   output logic        rsp_valid,
   output logic [15:0] rsp_data,
   output logic [5:0]  drop_event,
-  output logic [5:0]  unlock_event
+  output logic [5:0]  unlock_event,
+  output logic [5:0]  lock_event
 );
 
   localparam logic [35:0] PERIOD_MIN = 36'd21845333;
@@ -60,6 +61,7 @@ module vmu_tach (
   logic [5:0]  decided;
   logic [5:0]  load;
   logic [5:0]  unlock;
+  logic [5:0]  lock;
   logic [5:0]  dropped;
   logic [1:0]  age [6];
   logic [35:0] last_edge [6];
@@ -296,6 +298,7 @@ module vmu_tach (
       assign edge_busy[S] = waiting[S] | a_edge & a_select[k] | decided[S];
       assign load[S] = ~pipe_rst & decided[S] & accepted;
       assign unlock[S] = ~pipe_rst & b_select[k] & (b_state == LOCKED) & (b_edge & ~(b_in_range & b_change_ok) | b_check & b_overdue);
+      assign lock[S] = load[S] & (b_state != LOCKED);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -350,9 +353,11 @@ module vmu_tach (
     if (!rst_n) begin
       drop_event <= '0;
       unlock_event <= '0;
+      lock_event <= '0;
     end else begin
       drop_event <= dropped;
       unlock_event <= unlock;
+      lock_event <= lock;
     end
   end
 

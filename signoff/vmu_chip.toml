@@ -71,7 +71,7 @@ reason = "the 64-bit holding register (bus_wdata is its low 16 bits) is loaded i
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer"
+reason = "the chip reset is asserted asynchronously and released through a two-stage synchronizer; an assertion that meets a memory operation clears only the enables at the macro pins (men and wen, and the BIST collar's), because the address, data and mask registers there have no reset, so the operation is dropped or completed at its registered address"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -26,7 +26,7 @@ module vmu_tb;
   localparam logic [15:0] ADDR_FFT_A = 16'h0F00;
   localparam logic [15:0] ADDR_FFT_B = 16'h0F40;
 
-  localparam logic [63:0] ID_VALUE = 64'h564D5531;
+  localparam logic [63:0] ID_VALUE = 64'h0000_0202_564D_5531;
 
   localparam logic [63:0] PIPE_RESET = 64'h1;
   localparam logic [63:0] HOLD0 = 64'h2;
@@ -45,8 +45,10 @@ module vmu_tb;
   localparam int UNLOCK_BIT = 8;
   localparam int HOLD_DROP_BIT = 9;
   localparam int BIST_RUN_BIT = 10;
-  localparam logic [63:0] STATUS_FIELDS = 64'h7FF;
-  localparam logic [63:0] EVENT_BITS = 64'h3E0;
+  localparam int LOCKED_BIT = 11;
+  localparam logic [63:0] STATUS_FIELDS = 64'hFFF;
+  localparam logic [63:0] EVENT_BITS = 64'hBE0;
+  localparam logic [63:0] LOCKED = 64'h800;
 
   localparam int FRAME_CYCLES = 1152;
   localparam int BIT_CYCLES = 18;
@@ -137,6 +139,15 @@ module vmu_tb;
   bit case_mode;
   int adc_frame_count;
   int tach_count;
+
+  // lock entries replayed from a case's edges, and the last clear of LOCKED
+  localparam int MAX_LOCK_ENTRIES = 256;
+  localparam longint LOCK_QUIET = 16 * FRAME_CYCLES;
+  longint lock_entries [MAX_LOCK_ENTRIES];
+  int lock_entry_shafts [MAX_LOCK_ENTRIES];
+  int lock_entry_count;
+  int checkpoint_next;
+  longint locked_cleared_at;
 
   // adc lanes
   int unsigned adc_epoch;
@@ -441,8 +452,8 @@ module vmu_tb;
   // a read of address A also fetches A + 1, which may be refused, so ERROR is cleared afterwards
   task automatic check_reset_values(input string what);
     spi.read_words(ADDR_ID, 4);
-    if (spi.words[0][31:0] !== ID_VALUE[31:0])
-      fail($sformatf("%s: ID reads %016h", what, spi.words[0]));
+    if (spi.words[0] !== ID_VALUE)
+      fail($sformatf("%s: ID reads %016h, expected %016h", what, spi.words[0], ID_VALUE));
     if (spi.words[1] !== 64'h1)
       fail($sformatf("%s: CONTROL reads %016h, expected reset value 1", what, spi.words[1]));
     if ((spi.words[2] & STATUS_FIELDS) !== 64'h0)
@@ -620,6 +631,7 @@ module vmu_tb;
       "host": run_host_test();
       "resets": run_resets_test();
       "testmode": run_testmode_test();
+      "locked": run_locked_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -16,6 +16,9 @@ module vmu_tb_spi_host (
   int unsigned miso_errors;
   int unsigned frames;
   realtime deselect_time;
+  realtime start_delay;
+  // the start of the first frame after the bench sets this negative
+  realtime first_select;
   logic [15:0] noise;
 
   // one request at a time, served by the process below
@@ -34,6 +37,8 @@ module vmu_tb_spi_host (
     miso_errors = 0;
     frames = 0;
     deselect_time = 0.0;
+    start_delay = -1.0;
+    first_select = 0.0;
     noise = 16'hB5A3;
     request_pending = 0;
     request_deselected = 0;
@@ -86,13 +91,19 @@ module vmu_tb_spi_host (
       return;
     end
 
-    // the frame starts at a random phase of clk, at least one sck period after the last one
+    // the frame starts at a random phase of clk, at least one sck period after the last one,
+    // unless the bench asks for a fixed delay from the call
     ready = deselect_time + DESELECT_TIME;
     if ($realtime < ready)
       #(ready - $realtime);
     noise = {noise[14:0], noise[15] ^ noise[13] ^ noise[12] ^ noise[10]};
-    #(real'(noise % 16'd868) / 100.0);
+    if (start_delay >= 0.0)
+      #(start_delay);
+    else
+      #(real'(noise % 16'd868) / 100.0);
     spi_cs_n = 1'b0;
+    if (first_select < 0.0)
+      first_select = $realtime;
     frames++;
 
     for (int i = 0; i < total; i++) begin
