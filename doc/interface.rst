@@ -225,7 +225,9 @@ by a ``sg13g2_buf_4``.
      - ``sg13g2_IOPadOut16mA``
      - 16 mA
      - clk / 18 (6.4 MHz, 156.24 ns), rising at count 0 and falling at count
-       9 of the divider
+       9 of the divider. The first pulse after the pipeline reset rises at
+       count 1 (8 cycles high, 69.4 ns), because adc_bclk is held low in the
+       reset.
      - 10 pF
    * - 15
      - south 0
@@ -622,9 +624,11 @@ out, spi_miso is 0. The miso driver is enabled by spi_cs_n within one spi_sck
 period plus 15 ns, so the host must not sample spi_miso before the second
 rising edge of a frame; data bits come only from rising edge 33.
 
-A read is prefetched. The slave requests word A after bit 24, and requests
-the next word when it loads the current one into its shift register. A word
-shifted out therefore holds the value read up to one word time (3.2 us at
+A read is prefetched. The slave requests word A after bit 24. The next word
+is requested at the rising edge of the current word's first bit (edge 33 for
+word A), where the current word is loaded into the shift register, and a
+frame that ends after bit 24 and before rising edge 33 reads word A only. A
+word shifted out therefore holds the value read up to one word time (3.2 us at
 20 MHz) before its last bit, and the word after the last one shifted out is
 read as well, although the host does not see it.
 

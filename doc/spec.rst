@@ -203,7 +203,11 @@ The receiver counts bit_count (0 to 17) and bit_index (0 to 63). A frame is
 64 bit periods of 18 cycles, 1,152 cycles or 10 us, and cycle_in_frame is
 18 bit_index + bit_count. adc_bclk is a register that is high in cycles with
 bit_count 0 to 8 and drives its pad directly. It rises at count 0 and falls at
-count 9, at 6.4 MHz (18 clk periods, 156.24 ns).
+count 9, at 6.4 MHz (18 clk periods, 156.24 ns). The first pulse after the
+pipeline reset rises at count 1, because the register is held low in the
+reset, and is high for 8 cycles (69.4 ns). Nothing depends on that pulse.
+Its falling edge launches bit 0 at count 9 as usual, and frame 0 carries no
+slot.
 
 The ADCs launch each bit on the falling edge of adc_bclk. The bit launched in
 bit period b is called bit b and is sampled by clk at count 0 of bit period
@@ -355,11 +359,17 @@ The step ramps by D/4,096 per angle from (P + D/2)/64 to about
 (P + 3D/2)/64. Its mean over the revolution is (P + D)/64, the next period
 predicted for a shaft under constant acceleration.
 
+An edge is decided (lock state, pending set, unlock) within 7 cycles of the
+first synchronizer stage sampling it, which an assertion checks. A time-out is
+decided within 5 cycles of the first cycle whose time stamp lies more than
+P_prev + (P_prev >> 1) after the last edge, plus up to 3 cycles for each edge
+of another shaft of the engine decided meanwhile. The host port sets
+STATUS.UNLOCK and STATUS.LOCKED one cycle after the lock state changes.
+
 In revision 1 the tach unit registers a lock event for a shaft in the cycle in
 which its lock state goes from measured to locked, the only way into locked.
-A locked shaft that accepts another edge is not an event. The host port sets
-STATUS.LOCKED on the next cycle, so LOCKED reads 1 from one cycle after
-SHAFT_STATUS reads 3. Lock and unlock events of different shafts in one cycle
+A locked shaft that accepts another edge is not an event.
+Lock and unlock events of different shafts in one cycle
 set both status bits. Armed and measured have no time-out, and periods are
 taken modulo 2^20 frames (10.49 s), so a shaft that stops while measured and
 turns again after a whole multiple of 2^20 frames plus one agreeing period
@@ -385,11 +395,7 @@ is valid and the resampler is ready.
 On issue or drop, one update cycle adds the step to pos (36-bit, wrapping) and
 compares the new position against newest_frame. The registered result is the
 next request's valid. The step then becomes clamp(step + slew) and the angle
-advances.
-
-A tach edge loads the pending set within 8 cycles of the first synchronizer
-stage sampling it. The update and compare take one cycle. Both latencies are
-checked by assertions.
+advances. The update and compare take one cycle, which an assertion checks.
 
 Drop and early abandon
 ----------------------
@@ -404,11 +410,15 @@ once.
 While a revolution is active with angle 63 not yet issued and the pending set
 is valid, the running revolution is abandoned when
 newest_frame - (int(start) - 7) > 200 for the pending start. It is not queued,
-it counts in the abandon counter, and the pending set takes over at once. The
-48 frames between the two limits let the new revolution's first requests issue
-before they reach the drop limit. This happens when an edge comes early at low
-speed, where waiting for angle 63 would push angle 0 of the next revolution out
-of the ring.
+it counts in the abandon counter, and the pending set takes over at once. An
+angle 63 that becomes due in the cycle in which the condition becomes true is
+abandoned with its revolution, and a request already presented completes
+first. While an edge of the shaft is being decided (from the cycle after its
+detection to the decision), the abandon waits and the revolution's requests
+are still presented. The 48 frames between the two limits let the new
+revolution's first requests issue before they reach the drop limit. This
+happens when an edge comes early at low speed, where waiting for angle 63
+would push angle 0 of the next revolution out of the ring.
 
 Busy hold-back
 --------------
