@@ -12,10 +12,12 @@ IRQ_ENABLE bit 11 and ID.REVISION), which was given the requirements, the specif
 the change alone and worked resets, BIST, W1C races, the irq level and the ID read through
 it. Chip reset, a BIST pass started with shafts locked, W1C races of one cycle either side,
 lock and unlock in one cycle, six shafts locking together, writes above bit 11 and the SPI
-path of a STATUS word were worked through with no fault.
+path of a STATUS word were worked through with no fault. F1 and F2 are faults
+of revision 1 that were shown after its release with the cases below, and
+revision 2 mends them in its RTL.
 
 Tests are named by the testbench runs (workload, bist, host, resets, aligned,
-limits, and locked in revision 1), the scan simulation on the netlist and the floorplan
+limits and locked), the memory reset sweep (make mem-reset), the scan simulation on the netlist and the floorplan
 check of the placed design.
 
 .. list-table::
@@ -229,3 +231,27 @@ check of the placed design.
      - No change in an ECO. The specification states the limitation in its
        lock section.
      - not tested (a wrap takes 2^20 frames, about 1.2e9 cycles)
+   * - F1
+     - A write registered at u_avg0's pins (men = 1, address 0x1A7) meets a
+       chip reset whose assertion reaches the wrapper after the clock gate's
+       latch has closed and before the macro samples its pins. The address,
+       data and mask registers are cleared by the reset, so the macro writes
+       the data at a cleared address (0x000 or a mix of bits), and word
+       0x1A7 keeps its old value.
+     - serious
+     - The address, data and mask registers at the macro pins of every
+       wrapper and BIST collar have no reset. Only men and wen are cleared,
+       so the operation is dropped or completed at its registered address.
+     - mem-reset (every wrapper, RTL and timed netlist, reset swept from 1 ns
+       before to 1.5 ns after the clock edge), resets (chip reset in a write
+       frame, every word of u_coef and an u_avg0 block compared)
+   * - F2
+     - A read of 0x0012 (or any unmapped address of 0x0010 to 0x004F)
+       returns 0 and leaves STATUS.ERROR clear, because the decode accepted
+       all addresses from 0x0010 to 0x004F, and so does the prefetch
+       after a read that ends at RS_SAMPLES or another range end.
+     - minor
+     - The host port decodes the mapped addresses of those rows exactly, so
+       every other address is refused.
+     - host (every address of the register page, and the range ends'
+       prefetch)

@@ -10,10 +10,9 @@ reset and test controls complete the pins. Timing is given at the package pins.
 The internal behaviour behind these ports is specified in the Wartane-VMU
 Specification.
 
-This document describes revision 1 of the chip, release 1.2. Revision 0,
-releases 1.0 and 1.1, lacks STATUS.LOCKED, bit 11 of IRQ_ENABLE and
-ID.REVISION, and reads 0 in those bits. Pads, board timing and everything
-else are the same in both revisions.
+This document describes revision 2 of the chip, release 1.3. What revisions
+0 and 1 show differently is listed in the section Earlier revisions. Pads and
+board timing are the same in every revision.
 
 
 Ports
@@ -733,7 +732,7 @@ counter read returns one value.
    * - 0x0000
      - ID
      - R
-     - 0x0000_0102_564D_5531 (revision 0: 0x0000_0002_564D_5531)
+     - 0x0000_0202_564D_5531
    * - 0x0001
      - CONTROL
      - RW
@@ -790,7 +789,7 @@ counter read returns one value.
      - LANES (2)
    * - ID
      - 47:40
-     - REVISION, 1 (revision 0 reads 0)
+     - REVISION (2)
    * - RS_CYCLES
      - 47:0
      - cycles in which a resampler pass is in progress
@@ -900,22 +899,21 @@ counter read returns one value.
    * - 11
      - LOCKED
      - W1C
-     - a shaft has gone from measured to locked (revision 1; revision 0
-       reads 0 and has no enable bit 11)
+     - a shaft has gone from measured to locked
 
 Writing 1 to a W1C bit clears it. An event in the same cycle as the write
 that clears its bit leaves the bit set. IRQ_ENABLE has the same bit positions,
 and irq is the OR of STATUS and IRQ_ENABLE bit by bit. irq is a register,
 loaded in every cycle, so it follows a change of STATUS or IRQ_ENABLE one
 cycle later, and a clear that meets a new event of another bit of the same
-OR can lower it for one cycle. This is so in both revisions. The bits marked
+OR can lower it for one cycle. The bits marked
 R are levels, so an enabled HELD or BIST_DONE keeps irq high until its enable
 is cleared or the level falls.
 
 The host writes 0 to bits that are not listed, which a later revision may
 assign, and identifies the part by ID bits 31:0, with LANES and REVISION read
-as fields. A driver that enables every bit of IRQ_ENABLE must clear LOCKED in
-revision 1, or irq stays high after the first lock.
+as fields. A driver that enables every bit of IRQ_ENABLE must clear LOCKED,
+or irq stays high after the first lock.
 
 To learn which shafts have locked, the host writes 1 to STATUS.LOCKED first
 and then reads SHAFT_STATUS 0 to 5. A shaft that locks after the clear sets
@@ -1131,3 +1129,33 @@ No port accepts a transfer while the logic behind it is in reset. The SPI
 slave ignores frames while rst_n is low, the ring is not written and tach
 edges are ignored while the pipeline reset is set, and adc_bclk and adc_fs are
 held low then.
+
+
+Earlier revisions
+=================
+
+Revision 2 (release 1.3) is the chip described above. Revisions 0 and 1
+differ from it only as listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Behaviour
+     - Revision 0 (releases 1.0 and 1.1)
+     - Revision 1 (release 1.2)
+   * - ID
+     - 0x0000_0002_564D_5531
+     - 0x0000_0102_564D_5531
+   * - STATUS.LOCKED and IRQ_ENABLE bit 11
+     - absent, read 0
+     - as in revision 2
+   * - read of an unmapped address in 0x0010 to 0x004F (0x0012 to 0x001F,
+       0x0026, 0x0027, 0x002E, 0x002F, 0x0032 to 0x003F, 0x0042 to 0x004F),
+       and the prefetch of one after a read that ends at a range end
+     - returns 0 and leaves STATUS.ERROR clear
+     - as in revision 0
+   * - chip reset that meets a memory write at the macro's clock edge
+     - can write the data at another address of that memory and leave the
+       addressed word unchanged
+     - as in revision 0

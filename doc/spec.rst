@@ -18,13 +18,9 @@ It has full scan and a March C- memory BIST. The ports, the SPI frame and the
 registers are specified in the Wartane-VMU Interface, called the interface
 specification below.
 
-This specification describes revision 1 of the chip, which adds the LOCKED
-status bit, its interrupt enable and the REVISION field of the ID register to
-revision 0. Revision 0 is the chip of releases 1.0 and 1.1. It lacks these
-three fields, reads 0 in their bits, and is otherwise the same. Revision 1 is
-made by a functional ECO on the routed database of revision 0, and its
-registers, pads, timing, BIST and scan are those of revision 0 except where
-stated.
+This specification describes revision 2 of the chip. What revisions 0 and 1
+show differently at the ports is listed in the interface specification
+(section Earlier revisions).
 
 
 Units and pipeline
@@ -366,15 +362,13 @@ P_prev + (P_prev >> 1) after the last edge, plus up to 3 cycles for each edge
 of another shaft of the engine decided meanwhile. The host port sets
 STATUS.UNLOCK and STATUS.LOCKED one cycle after the lock state changes.
 
-In revision 1 the tach unit registers a lock event for a shaft in the cycle in
-which its lock state goes from measured to locked, the only way into locked.
-A locked shaft that accepts another edge is not an event.
-Lock and unlock events of different shafts in one cycle
-set both status bits. Armed and measured have no time-out, and periods are
+The tach unit registers a lock event for a shaft in the cycle in which its
+lock state goes from measured to locked, the only way into locked. A locked
+shaft that accepts another edge is not an event. Lock and unlock events of
+different shafts in one cycle set both status bits. Armed and measured have no time-out, and periods are
 taken modulo 2^20 frames (10.49 s), so a shaft that stops while measured and
 turns again after a whole multiple of 2^20 frames plus one agreeing period
-locks on its next edge. Revision 0 shows such a lock only in SHAFT_STATUS, and
-revision 1 also reports it through LOCKED.
+locks on its next edge.
 
 Take-over and requests
 ----------------------
@@ -761,8 +755,9 @@ Resets
      - Keeps
    * - chip
      - rst_n low
-     - all registers of both domains, BIST results, LFSRs
-     - memory contents
+     - all registers of both domains, BIST results, LFSRs, except the
+       address, data and mask registers at the macro pins
+     - memory contents, except the word of a write that the reset meets
    * - SPI frame
      - spi_cs_n high
      - SPI bit counter and shift registers
@@ -783,8 +778,13 @@ and its frame logic is also reset while spi_cs_n is high outside test mode
 synchronous, active-high signal registered in ``vmu_host`` from PIPE_RESET
 (reset value 1) and the BIST's active flag.
 
-A chip reset alone sets all registers of both domains to their reset values
-and keeps the memory contents. A SPI frame reset alone ends a frame and drops a
+A chip reset alone sets every register of both domains that has a reset to
+its reset value and keeps the memory contents. Its assertion is not timed to clk, so it can
+reach a wrapper's registers while the macro samples its pins. For that reason
+only the enables at the macro pins (men and wen, and the BIST collar's) are
+reset, and the address, data and mask registers have none. A reset that meets
+an operation then drops it or completes it at its registered address, and only
+the word of a write in that cycle is undefined. A SPI frame reset alone ends a frame and drops a
 word cut short, but a word already handed to the clk domain completes. A
 pipeline reset alone stops the data path. It forces every lock state to
 unlocked, which is not an unlock, so the unlock counters, STATUS.UNLOCK and
