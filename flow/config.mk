@@ -126,9 +126,9 @@ ANTENNA_ROUNDS := 3
 ECO_SETUP_MARGIN := 0.05
 # cells too weak or too slow to buffer the routed wires in an ECO's electrical and setup repair
 ECO_DONT_USE  := */sg13g2_buf_1 */sg13g2_buf_2 */sg13g2_dlygate*
-# output slew at the slow corner above which a cell on a path within the setup margin is sized up
-# after the second round
-ECO_CRITICAL_SLEW := 0.3
+# output slews at the slow corner, one set of passes each, above which a cell on a path within the
+# setup margin is sized up after the second round
+ECO_CRITICAL_SLEW := 0.3 0.2 0.15
 # output slew at the slow corner above which the ECO sizes an sg13g2_buf_1 or sg13g2_buf_2 up
 ECO_WEAK_SLEW := 0.5
 # buffer for the slew and capacitance misses that repair_design leaves on the extracted wires

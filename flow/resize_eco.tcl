@@ -44,15 +44,30 @@ lift_fillers
 
 read_extracted 5_5_eco
 report_corner_slack routed
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set count [size_up_critical_cells $::env(ECO_SETUP_MARGIN) $::env(ECO_CRITICAL_SLEW)]
-  puts "critical cells: $count sized up"
-  if {$count == 0} {
-    break
+
+# The slew limit falls from one set of passes to the next, so that the slowest cells go up first and
+# the faster ones only where a path is still short.
+foreach limit $::env(ECO_CRITICAL_SLEW) {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set count [size_up_critical_cells $::env(ECO_SETUP_MARGIN) $limit]
+    puts "critical cells at $limit ns: $count sized up"
+    if {$count == 0} {
+      break
+    }
+    # the resized cells leave the parasitics out of date (EST-0104); their wires are unchanged
+    read_extracted 5_5_eco
+    report_corner_slack resized_${limit}_$pass
   }
-  # the resized cells leave the parasitics out of date (EST-0104); their wires are unchanged
-  read_extracted 5_5_eco
-  report_corner_slack resized_$pass
+}
+
+# insert_buffer stops with EST-0104 once resized cells have left nets to estimate again, as in the
+# slow-driver step below when a cell with no larger drive follows a resized one. Each resize there is
+# followed by a new estimate, which changes nothing that the step uses, since it times nothing after
+# its report.
+rename replace_cell replace_cell_alone
+proc replace_cell {cell master} {
+  replace_cell_alone $cell $master
+  estimate_parasitics -placement
 }
 
 # Nets that the second round left over their slew or capacitance limit. A buffer added here
