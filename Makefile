@@ -134,7 +134,7 @@ REPAIR_VARS    := $(KIT_VARS) FAST_LIBS CORNER_CAPACITANCE SETUP_MARGIN HOLD_MAR
 GRT_VARS       := $(REPAIR_VARS) SIGNAL_LAYERS LAYER_ADJUSTMENT SLEW_MARGIN CAP_MARGIN ANTENNA_DIODE DECAP_CELLS FILL_CELLS ANTENNA_ITERATIONS ANTENNA_MARGIN
 ROUTE_VARS     := $(KIT_VARS) FAST_LIBS CORNER_CAPACITANCE SIGNAL_LAYERS ROUTE_ITERATIONS
 
-.PHONY: cts repair shift_hold global_route route antenna eco resize_eco shift_eco fill final gds views
+.PHONY: cts repair shift_hold global_route route antenna eco resize_eco shift_eco electrical_eco fill final gds views
 cts: $(OUT)/4_1_cts.odb
 repair: $(OUT)/4_2_repair.odb
 shift_hold: $(OUT)/4_3_shift_hold.odb
@@ -144,6 +144,7 @@ antenna: $(OUT)/5_3_antenna.odb
 eco: $(OUT)/5_5_eco.odb
 resize_eco: $(OUT)/5_6_resize.odb
 shift_eco: $(OUT)/5_7_shift_eco.odb
+electrical_eco: $(OUT)/5_8_electrical.odb
 fill: $(OUT)/6_1_fill.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -209,7 +210,16 @@ $(eval $(call stage,5_7_shift_eco,$(OUT)/5_6_resize.odb $(OUT)/5_6_resize_slow.s
 $(OUT)/5_7_shift_eco.odb: $(OUT)/5_7_shift_eco.digest
 	$(ROUTE_OPENROAD) -log $(OUT)/5_7_shift_eco.log flow/shift_eco.tcl
 
-$(eval $(call stage,6_1_fill,$(OUT)/5_7_shift_eco.odb flow/common.tcl flow/fill.tcl,$(KIT_VARS) FILL_CELLS))
+$(eval $(call stage,5_7_extract,$(OUT)/5_7_shift_eco.odb $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/parasitics.tcl flow/extract.tcl,$(KIT_VARS) FAST_LIBS RCX_RULES CORNER_CAPACITANCE))
+$(OUT)/5_7_shift_eco_slow.spef: $(OUT)/5_7_extract.digest
+	EXTRACT=5_7_shift_eco $(ROUTE_OPENROAD) -log $(OUT)/5_7_extract.log flow/extract.tcl
+
+# slew and capacitance misses left on the extracted wires of the last ECO
+$(eval $(call stage,5_8_electrical,$(OUT)/5_7_shift_eco.odb $(OUT)/5_7_shift_eco_slow.spef $(SDC) $(CORNER_LIBS) flow/common.tcl flow/corners.tcl flow/routing.tcl flow/electrical_eco.tcl,$(GRT_VARS) ROUTE_ITERATIONS ANTENNA_ROUNDS ECO_WIRE_BUFFER))
+$(OUT)/5_8_electrical.odb: $(OUT)/5_8_electrical.digest
+	$(ROUTE_OPENROAD) -log $(OUT)/5_8_electrical.log flow/electrical_eco.tcl
+
+$(eval $(call stage,6_1_fill,$(OUT)/5_8_electrical.odb flow/common.tcl flow/fill.tcl,$(KIT_VARS) FILL_CELLS))
 $(OUT)/6_1_fill.odb: $(OUT)/6_1_fill.digest
 	$(OPENROAD) -log $(OUT)/6_1_fill.log flow/fill.tcl
 

@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_checkpoint 5_7_shift_eco.odb
+read_checkpoint 5_8_electrical.odb
 
 # gaps left after the ECO, if any, with fill cells only: decap cells placed after routing can break
 # Metal1 spacing (M1.b) to the wires beside them
