@@ -421,41 +421,49 @@ trunk net already driven by sg13g2_buf_16 gets a leaf buffer of its own.
 The second round still times the nets that it changes on their Steiner trees, so a resize step
 follows it on its extracted wires and makes no change that would need a new estimate. Every cell
 on a path within 0.05 ns of the setup limit whose output slew exceeds 0.3 ns at the slow corner
-goes up one drive of its function, and the driver of each net still over its slew or capacitance
+goes up one drive of its function, in up to three passes, and then the same at 0.2 and at 0.15 ns,
+so that the slowest cells go up first. The driver of each net still over its slew or capacitance
 limit is sized up, or gets an sg13g2_buf_8 beside it where it has no larger size, so that the long
-wire keeps its extracted length. A last step then reads the shift constraints with the parasitics
+wire keeps its extracted length. A shift step then reads the shift constraints with the parasitics
 extracted after the resize step, repairs hold with the same 0.04 ns margin, and routes the changed
 nets again. The SPI flops' paths into clk registers lose more hold between placement and the routed
-wires than the margin of the shift hold repair before routing.
+wires than the margin of the shift hold repair before routing. A last electrical step, on the wires
+extracted after the shift step, puts an sg13g2_buf_8 beside each macro input pin that is still over
+its slew limit, since such a pin is fed round a strip and no drive at the far end mends it, and
+treats the drivers of the other nets over their limits as the resize step does.
 
-The table gives the worst slack at each step of run r08. Setup is given at the slow corner, where
-it binds (the fast corner has more than 4.3 ns everywhere).
+The table gives the worst slack at each step of run r14 (release 1.3). Setup is given at the slow
+corner, where it binds (the fast corner has more than 3.8 ns everywhere).
 
 ======================================== =========== ========== =========== ===========
 Step                                     Setup WNS   Setup TNS  Hold WNS    Hold WNS
                                          slow (ns)   slow (ns)  slow (ns)   fast (ns)
 ======================================== =========== ========== =========== ===========
-Repair after the clock tree              +0.33       0          +0.04       +0.03
-Global route                             -1.27       -40.8      -0.22       -0.22
-Global route, repaired                   -0.05       -0.17      +0.04       -0.03
-Detailed route, extracted                -2.20       -145.1     -0.23       -0.08
-First round, weak buffers sized up       -2.07       -66.3      -0.17       -0.07
-First round, extracted                   -0.16       -0.86      +0.04       -0.10
-Second round, extracted                  -0.13       -0.67      +0.04       +0.01
-Resize step, extracted                   +0.06       0          +0.04       +0.01
-Final, after the shift hold repair       +0.06       0          +0.04       +0.04
+Repair after the clock tree              +0.32       0          +0.05       +0.04
+Global route                             -2.26       -169.3     -0.14       -0.17
+Global route, repaired                   -0.08       -0.08      +0.06       +0.03
+Detailed route, extracted                -3.05       -119.8     -0.60       -0.26
+First round, weak buffers sized up       -3.05       -43.6      -0.03       -0.06
+First round, extracted                   -4.85       -63.2      -0.13       -0.30
+Second round, extracted                  -1.06       -5.95      +0.03       +0.01
+Resize step (estimate on the same wires) +0.11       0          +0.03       not given
+Shift step, extracted                    +0.11       0          +0.04       +0.04
+Final, after the electrical step         +0.11       0          +0.04       +0.04
 ======================================== =========== ========== =========== ===========
 
-The global route ends without overflow after seven extra iterations, with 5.61 m of wire. The
+The global route ends without overflow after 13 extra iterations, with 5.90 m of wire. The
 detailed router ends with no marker, and the antenna check is clean after each routing step.
 
-Most of the detailed route's loss lies in the angle clocks of engine 1 and inside the FFT
-butterfly. The placer splits each angle clock of engine 1 between channels R and F, across u_rev0
+Most of the detailed route's loss lies in the tach unit's engine 1 and, in earlier runs, inside
+the FFT butterfly. In r14 the first round's own route lost 1.8 ns more on nets that it had rerouted
+in the spine, and the time-out paths of engine 1 (last_pick to a_elapsed) stayed 1.06 ns short
+after the second round. The placer splits each angle clock of engine 1 between channels R and F, across u_rev0
 and u_rev1, and the butterfly between channels F and A, so their nets go round the strips through
 the spine. Placement regions that held them together were tried (the butterfly alone, the whole
 FFT, the angle clocks of each engine in a band, and both), and each either did not remove its
 overflow at global route or lengthened the wire by a fifth, because a region keeps every other
-cell out of its area. The two ECO rounds recover that loss on the extracted wires instead.
+cell out of its area. The two ECO rounds and the resize step recover that loss on the extracted
+wires instead.
 
 Fill and GDS
 ~~~~~~~~~~~~

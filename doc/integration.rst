@@ -8,39 +8,32 @@ holds the pad ring of a 56-lead QFN and the core instance ``u_core``, with the
 ``u_core/u_avg0/u_macro``). The chip is a finished die with seal ring and
 fill. Its integration is at the package and board level.
 
-These notes describe revision 1 of the chip, release 1.2, which is made by a
-functional ECO on the routed database of revision 0. Revision 0 is releases
-1.0 and 1.1.
-Revision 1 adds an interrupt for a shaft that locks and a revision field in
-the ID register. Nothing changes for the board: leads, pad cells, board
-timing, loads and supplies are those of revision 0.
+These notes describe revision 2 of the chip, release 1.3, which is built
+from its RTL by the flow. What revisions 0 and 1 show differently at the
+ports is listed in the interface specification (section Earlier revisions).
+Nothing changes for the board: leads, pad cells, board timing, loads and
+supplies are the same in every revision.
 
 
-Changes for the host in revision 1
-==================================
+Changes for the host
+====================
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+Revision 2 refuses a read of an unmapped address in 0x0010 to 0x004F, and
+the prefetch of one, with STATUS.ERROR, keeps every memory word but the one
+being written when a chip reset meets a write, and reads 2 in ID.REVISION.
+The interface specification lists every difference (section Earlier
+revisions).
 
-   * - Field
-     - Revision 1
-   * - STATUS bit 11, LOCKED (W1C)
-     - set when any shaft's lock state goes from measured to locked
-   * - IRQ_ENABLE bit 11
-     - enables LOCKED into irq
-   * - ID bits 47:40, REVISION
-     - reads 0x01, so ID reads 0x0000_0102_564D_5531 (revision 0: 0x00 and
-       0x0000_0002_564D_5531)
-
-A host that wants to know when the shafts have locked sets IRQ_ENABLE bit 11
-in step 6 of the bring-up below. On each interrupt with LOCKED set, it writes
-1 to STATUS bit 11 first and then reads SHAFT_STATUS 0 to 5, so a shaft that
-locks between the two sets LOCKED again. The host identifies the part by ID
-bits 31:0 and reads LANES and REVISION as fields. A driver written for
-revision 0 that enables every bit of IRQ_ENABLE must clear LOCKED, or irq
-stays high after the first lock. The pipeline reset and a BIST pass leave
-LOCKED as it is, and the chip reset clears it.
+A driver that reads past the end of a counter range, or whose read frame
+ends on the last word of a range, sees ERROR in revision 2 and must clear it. A host that wants
+to know when the shafts have locked sets IRQ_ENABLE bit 11 in step 6 of the
+bring-up below. On each interrupt with LOCKED set, it writes 1 to STATUS bit
+11 first and then reads SHAFT_STATUS 0 to 5, so a shaft that locks between
+the two sets LOCKED again. The host identifies the part by ID bits 31:0 and
+reads LANES and REVISION as fields. A driver written for revision 0 that
+enables every bit of IRQ_ENABLE must clear LOCKED, or irq stays high after
+the first lock. The pipeline reset and a BIST pass leave LOCKED as it is, and
+the chip reset clears it.
 
 
 Hand-off views
@@ -50,11 +43,7 @@ Hand-off views
 date and collects the hand-off views in ``build/vmu_chip/handoff/``. The
 abstract, both netlists and the scan chain listing are written there from the
 final database (``6_final.odb``), and the other views are copied from the
-final GDS, the views stage and ``flow/sdc/``. It then writes the same files
-for revision 1 from the ECO's final database in
-``build/vmu_chip_eco1/handoff/`` (``make handoff-eco1``), and these are the
-views of release 1.2. The constraint files are the same in both folders,
-and every other file is written from its own level's database.
+final GDS, the views stage and ``flow/sdc/``.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +106,8 @@ The manifest names the commit that ``make handoff`` ran from and says
 the content of its inputs changes, so the views of a clean checkout belong to
 that commit. Nothing under ``build/`` is committed.
 
-In run r08 ``make handoff`` ran on the final database of a build from an
-empty build folder (manifest at fd430be, tree clean) and wrote and read back
-its 14 files. The chain listing matched the stitching record, and each timing
+In run r14 ``make handoff`` ran on the final database (manifest at
+4e4f89c, tree clean) and wrote and read back its 14 files. The chain listing matched the stitching record, and each timing
 view was read with the netlist by OpenSTA at its own corner.
 
 
@@ -169,8 +157,8 @@ Reset and bring-up
    hold bits.
 6. Write IRQ_ENABLE, then write CONTROL with EXP0 and EXP1 and PIPE_RESET 0.
 
-Averaging starts once the tach inputs have locked, which revision 1 reports
-through STATUS.LOCKED. The host reads a
+Averaging starts once the tach inputs have locked, which STATUS.LOCKED
+reports. The host reads a
 consistent set by setting HOLD, polling HELD, reading and clearing HOLD again,
 as the interface specification describes.
 
@@ -233,8 +221,8 @@ The result stays until the next pass starts or the chip reset. In the bench a
 pass took 5,147 clk cycles (44.7 us at 115.2 MHz) from the last rising edge of
 spi_sck in the start frame to the rise of bist_done, of which 5,120 are March
 operations (ten at each of 512 addresses). The limit is that of the interface
-specification. In run r08 the sign-off's gate-level simulation ran the
-bench's BIST test on the final netlist from four seeds, and every run passed.
+specification. In run r14 the sign-off's gate-level simulation ran the
+bench's BIST test on the final netlist from four starts, and every run passed.
 
 A failure names the macro by its bit in BIST_RESULT.
 
@@ -291,52 +279,43 @@ Scan
 
 Every register is a scan flip-flop, and the flow stitches the registers into
 six chains after global placement. Chain i enters on adc_sd[i] and leaves
-through the test mux of its output pad. In revision 0 (release 1.1, run
-r09) each chain holds 1,421 registers, 8,526 in all. Revision 1 adds eight
-registers, which its ECO stitches into the chains nearest to them, so chains
-1, 2 and 5 grow while all six stay within 5% of each other (run r12). The
-tester shifts for as many cycles as the longest chain holds, 1,425 in
-revision 1. Each revision's ``vmu_chip_scan_chains.tsv`` in its hand-off
-folder lists the chains register by register.
+through the test mux of its output pad. In revision 2 (release 1.3, run
+r14) the chains hold 1,422 or 1,423 registers, 8,534 in all, within 5% of
+each other. The tester shifts for as many cycles as the longest chain holds,
+1,423. ``vmu_chip_scan_chains.tsv`` in the hand-off folder lists the chains
+register by register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 26 26 19 19
+   :widths: 12 32 32 24
 
    * - Chain
      - Scan in (lead)
      - Scan out (lead)
-     - Registers, revision 0
-     - Registers, revision 1
+     - Registers
    * - 0
      - adc_sd[0] (12)
      - adc_bclk (14)
-     - 1,421
-     - 1,421
+     - 1,422
    * - 1
      - adc_sd[1] (11)
      - adc_fs (13)
-     - 1,421
      - 1,423
    * - 2
      - adc_sd[2] (10)
      - irq (37)
-     - 1,421
-     - 1,425
+     - 1,422
    * - 3
      - adc_sd[3] (9)
      - bist_done (38)
-     - 1,421
-     - 1,421
+     - 1,422
    * - 4
      - adc_sd[4] (6)
      - spi_miso (48)
-     - 1,421
-     - 1,421
+     - 1,422
    * - 5
      - adc_sd[5] (5)
      - bist_fail (52)
-     - 1,421
      - 1,423
 
 test_mode selects the scan configuration:
@@ -383,7 +362,7 @@ of the pad list:
    only while rst_n is low. rst_n stays high during shift and capture, since
    in test mode it resets every register directly.
 2. Shift with scan_en high for as many clk cycles as the longest chain holds
-   (1,421 in revision 0, 1,425 in revision 1). The scan outputs show the last register of each
+   (1,423). The scan outputs show the last register of each
    chain from the start, and each rising edge of clk moves the next one to
    the pad.
 3. Capture with scan_en low for one clk cycle.

@@ -137,6 +137,24 @@ without the macros and pads.
      - 0 (revision 1: incremental)
      - 0 router markers; LVS pass; DRC 0 markers, both levels
      - 1,137,041 (revision 0) and 1,138,055 (revision 1); frozen figures 74 cells added, 19 removed, none moved
+   * - r13_rev2_trial
+     - ca6d64e to the second ECO round, then b9c39eb and 4e4f89c (a copy of the working tree)
+     - revision 2 from its RTL from an empty build folder; stopped in the resize step (EST-0104); resize and shift steps at b9c39eb, whole sign-off (electrical failed on two nets); electrical step at 4e4f89c
+     - -1.060 after the second round; +0.109 final (b9c39eb)
+     - -5.954 after the second round; 0 final
+     - +0.036 (slow), +0.038 (fast); shift +0.032 (typical)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers (b9c39eb's final)
+     - 1,143,595 (b9c39eb's final)
+   * - r14_release13
+     - 4e4f89c
+     - release 1.3: make signoff in a clone of 4e4f89c on r13's layout stages (same digests, not a clean build); final database, GDS, views, whole sign-off recorded (SIGNOFF PASS), own checks, --release, hand-off
+     - +0.109
+     - 0.000
+     - +0.036 (slow), +0.038 (fast); shift +0.032 (typical)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,143,620
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -149,4 +167,6 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r09_release <r09_release/record.rst>`_ (release 1.1, with two earlier runs that did not finish),
 `r10_eco1_trial <r10_eco1_trial/record.rst>`_,
 `r11_eco1 <r11_eco1/record.rst>`_ (with the stopped clean run of 5cf183d),
-`r12_release12 <r12_release12/record.rst>`_ (release 1.2).
+`r12_release12 <r12_release12/record.rst>`_ (release 1.2),
+`r13_rev2_trial <r13_rev2_trial/record.rst>`_,
+`r14_release13 <r14_release13/record.rst>`_ (release 1.3).
