@@ -114,10 +114,10 @@ Weaknesses outside the sign-off's checks:
   was not run. The bench cannot show the fault, since it runs without
   delays;
 - the ECO scripts of revision 1 in eco/ no longer run at this commit (their
-  patches are in rtl/ and tb/); `duplicates` pairs eco/eco.mk's GDS and
-  hand-off recipes with the base's, flow/electrical_eco.tcl's resize wrapper
-  with flow/resize_eco.tcl's, and scripts/mem_reset/synth.tcl with
-  flow/synth.tcl;
+  patches are in rtl/ and tb/). `duplicates` pairs eco/eco.mk's GDS and
+  hand-off recipes with the base's, scripts/mem_reset/synth.tcl's mapping
+  with flow/synth.tcl's, and the per-pin-group window blocks of
+  scripts/mem_reset/mem_reset_tb.sv with each other;
 - doc/floorplan.rst gives the clock slew and clock arrival analysis of run
   r08, which the new placement of revision 2 does not repeat.
 
