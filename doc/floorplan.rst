@@ -228,8 +228,9 @@ The kit gives no current rating for its supply pads. ``make check-pad-em`` holds
 to the narrowest part of its connection: the pad pin it lands on (240 mA for a VDD pad, 270 mA for
 a VSS pad, taken across the pin's narrow side), the 30 um strap on TopMetal1 or TopMetal2 (450 to
 480 mA) and its TopVia2 arrays (70 cuts on the north straps). With its own grid analysis of the
-placed design at the estimated 290 mW, the busiest pad carries 60 mA (r01); with the sign-off's VDD
-currents at the workload's 88.8 mW, 19.7 mA (r02).
+placed design at the estimated 290 mW, the busiest pad carries 60 mA (r01). With the sign-off's
+currents at the workload's 70.56 mW in r15, the busiest is u_pad_vss_2 with 15.23 mA against its
+270 mA.
 
 Scan chains
 -----------
@@ -309,67 +310,55 @@ longer than 250 um is therefore buffered after the tree is built, and the repair
 wires sizes up a clock buffer whose sink slew exceeds 0.17 ns at the slow corner, about 140 ps at
 the typical one.
 
-That threshold leaves one register near the limit in run r08. The worst clock slew there is
-127.8 ps at the typical corner, at ``u_core/u_resampler/g_lane[1].u_lane/result[4]$_DFFE_PN0P_``
-(76.1 ps in r07). The register stands on the leaf net ``clknet_8_69_0_core_clk_regs``, driven by
-an sg13g2_buf_16 166 um to its north, with a fanout of 5 and 1,107 um of routed wire. In r07 the
-same register, on the same site, saw 0.197 ns at the slow corner in the first ECO round and was
-given a leaf buffer of its own (sg13g2_buf_4 on a 12 um net, 27.9 ps). In r08 the read-data
-registers stand at the macro pins, which changed the clustering nearby. The leaf net carries
-156 fF against 197 fF in r07, the slow-corner slew at the rounds' inputs was 149.4 and 162.5 ps,
-below the threshold, and no leaf buffer was added. The next highest are 120.6 ps at
-``u_avg0/mem_rdata[54]``, behind an sg13g2_buf_2 of the wire repair that the step does not size,
-since it passes over buf_1 and buf_2, and 105.8 ps at ``coef_word[40]``. Every other register sees
-at most 69 ps. The slew meets the 150 ps limit, so the flow was left as it is.
+In run r15 the worst clock slew at a register is 64.0 ps at the typical corner, where the sign-off
+measures it, at ``u_core/u_rev0/wdata[49]$_DFF_P_`` and its neighbours among the write registers of
+u_rev0 and u_rev1. 48 of the 8,534 register clock pins see more than 60 ps, against the limit of
+150 ps. The macro clock pins, which the clock gates drive and which the sign-off's clock slew
+figure leaves out, see up to 111.6 ps (A_CLK of u_avg0), and the sign-off's slew check passes on
+them.
 
-The table gives the clock arrival at each group of sinks on run r08's final
-database with its extracted wires, one corner a session, as ``make clock-tree``
-measures it (scripts/clock_tree.tcl, at 8d2c073). Arrivals count from the clock
-port, without the SDC's derates, and skew is the latest arrival less the
-earliest within the group. ``make signoff`` of release 1.1 (run r09) measured
-it again and gave the same figure in every entry.
+The table gives the clock arrival at each group of sinks on run r15's final database with its
+extracted wires, one corner a session, as ``make clock-tree`` measures it (scripts/clock_tree.tcl)
+within ``make signoff``. Arrivals count from the clock port, without the SDC's derates, and skew is
+the latest arrival less the earliest within the group.
 
-.. list-table:: Clock arrival, run r08 (min / mean / max, skew, in ns)
+.. list-table:: Clock arrival, run r15 (min / mean / max, skew, in ns)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Sinks
      - Slow corner
      - Fast corner
-   * - clk registers (8,368)
-     - 3.191 / 3.504 / 4.474, 1.283
-     - 1.363 / 1.506 / 1.970, 0.607
+   * - clk registers (8,376)
+     - 3.178 / 3.562 / 4.680, 1.503
+     - 1.357 / 1.545 / 2.215, 0.858
    * - macro clock pins, A_CLK and A_BIST_CLK (22)
-     - 2.926 / 3.327 / 3.737, 0.811
-     - 1.238 / 1.432 / 1.647, 0.409
+     - 3.113 / 3.203 / 3.330, 0.217
+     - 1.311 / 1.370 / 1.402, 0.091
    * - clk registers at ports (22)
-     - 3.354 / 3.453 / 3.679, 0.325
-     - 1.434 / 1.478 / 1.576, 0.142
+     - 3.341 / 3.526 / 3.683, 0.342
+     - 1.427 / 1.525 / 1.611, 0.184
    * - spi_sck registers (158)
-     - 1.686 / 1.701 / 2.410, 0.724
-     - 0.691 / 0.703 / 0.996, 0.305
+     - 1.643 / 1.658 / 2.376, 0.733
+     - 0.674 / 0.690 / 0.990, 0.316
 
-Most of the clk spread is planned or comes from buffers added after the tree
-was built. 6,736 registers hang on the tree builder's buffers alone and
-arrive between 3.19 and 3.75 ns at the slow corner. The others carry one to
-four later buffers, from the 250 um wire buffering of clock nets and the
-clock-slew step of the ECO rounds, at 0.20 to 0.35 ns each (1,166 registers
-near 3.70 ns, 269 near 3.91, 165 near 4.09 and 32 near 4.47, the latest being
-FFT butterfly registers). The earliest registers hang alone on branch
-buffers of the eighth level. The memory clocks lead on purpose: ten of the
-eleven macros are clocked 0.09 to 0.51 ns ahead of their wrapper's registers
-at the slow corner, and u_rev1 lags by 0.21 ns behind the buffers of its
-gate's path. No register sits behind a clock gate, since the eleven gates
-drive only macro clocks. The port registers of clk lie within -0.15 and
-+0.18 ns of the mean register arrival. The SPI spread comes from the spi_miso
-launch register on the falling edge, as planned for mode 0.
+Most of the clk spread comes from buffers added after the tree was built. 7,344 registers hang on
+the tree builder's buffers alone and arrive between 3.18 and 3.85 ns at the slow corner. The others
+carry one to three later buffers, from the 250 um wire buffering of clock nets and the clock-slew
+step of the ECO rounds (904 registers with one, mean 3.77 ns, 120 with two, mean 4.02 ns, and 8
+with three, at 4.22 ns). The latest are registers of u_rev1 on the leaf net of
+clkbuf_leaf_813_core_clk_regs at 4.68 ns, and the earliest are FFT registers that hang alone on
+branch buffers of the eighth level. The memory clocks lead on purpose: every macro is clocked 0.06
+ns (u_fft_a) to 0.52 ns (u_coef) ahead of the mean clock of its wrapper's registers at the slow
+corner. No register sits behind a clock gate, since the eleven gates drive only macro clocks. The
+port registers of clk lie within -0.22 and +0.12 ns of the mean register arrival. The SPI spread
+comes from the spi_miso launch register on the falling edge, as planned for mode 0.
 
-The sign-off reports a clock skew of 1.608 ns and a clock latency of 3.478 ns
-on the same files. The skew is that of the shift mode at the slow corner, in
-which clk reaches u_spi/req_wdata[26] through the test clock mux at 2.840 ns
-and u_fft/read_b at 4.448 ns, and the latency is the mean arrival at the clk
-registers. Every path across this spread is timed with propagated clocks,
-and the period is 8.68 ns.
+The sign-off reports a clock skew of 1.834 ns and a clock latency of 3.536 ns on the same files.
+The skew is that of the shift mode at the slow corner, in which clk reaches u_spi/shift[21] through
+the test clock mux at 2.820 ns and u_rev1/mem_rdata[26] at 4.654 ns, and the latency is the mean
+arrival at the clk registers in the functional mode. Every path across this spread is timed with
+propagated clocks, and the period is 8.68 ns.
 
 In shift mode clk reaches the SPI registers through the mux, whose input hangs on the trunk ahead
 of the register tree's leaves. Those registers then launch early into the clk registers, on paths
@@ -432,8 +421,9 @@ extracted after the shift step, puts an sg13g2_buf_8 beside each macro input pin
 its slew limit, since such a pin is fed round a strip and no drive at the far end mends it, and
 treats the drivers of the other nets over their limits as the resize step does.
 
-The table gives the worst slack at each step of run r14 (release 1.3). Setup is given at the slow
-corner, where it binds (the fast corner has more than 3.8 ns everywhere).
+The table gives the worst slack at each step of run r15 (release 1.3), equal to r14's in every
+entry. Setup is given at the slow corner, where it binds (the fast corner has more than 3.8 ns
+everywhere).
 
 ======================================== =========== ========== =========== ===========
 Step                                     Setup WNS   Setup TNS  Hold WNS    Hold WNS
@@ -455,7 +445,7 @@ The global route ends without overflow after 13 extra iterations, with 5.90 m of
 detailed router ends with no marker, and the antenna check is clean after each routing step.
 
 Most of the detailed route's loss lies in the tach unit's engine 1 and, in earlier runs, inside
-the FFT butterfly. In r14 the first round's own route lost 1.8 ns more on nets that it had rerouted
+the FFT butterfly. In r15 the first round's own route lost 1.8 ns more on nets that it had rerouted
 in the spine, and the time-out paths of engine 1 (last_pick to a_elapsed) stayed 1.06 ns short
 after the second round. The placer splits each angle clock of engine 1 between channels R and F, across u_rev0
 and u_rev1, and the butterfly between channels F and A, so their nets go round the strips through
@@ -482,11 +472,11 @@ kit's metal fill left Metal2 to Metal4 under the 25% local density (M2Fil.h to M
 windows of 800 um over the routed core. Each square sits in the middle of its pitch, so that the
 0.42 um to the routed metal (MxFil.c) and between squares is met exactly, and every fill origin is
 fixed on the 5 nm grid; an automatic origin put squares off the grid beside the seal ring's 45
-degree corners. In runs r06 to r08 the kit's deck found no marker in this fill. Activ and GatPoly are filled by a script of our own
-that works in tiles and threads, where the kit's runs flat over the whole die. It draws the kit's
+degree corners. In run r15 the kit's deck found no marker in this fill. Activ and GatPoly are
+filled by a script of our own that works in tiles and threads, where the kit's runs flat over the whole die. It draws the kit's
 shapes with the kit's keep-outs, with the GatPoly bars at 7.5 um rather than 10 um across, since
 the kit's pitch leaves GatPoly under its 15% minimum on this die.
 
-In runs r06 to r08 the kit's density rules, global and in windows (M2Fil.h to M4Fil.h included), found
-no marker in the final GDS. The kit's metal fill alone had left Metal2 to Metal4 at 18.5% to 24.9%
+In run r15 the kit's density rules, global and in windows (M2Fil.h to M4Fil.h included), found no
+marker in the final GDS. In earlier runs the kit's metal fill alone had left Metal2 to Metal4 at 18.5% to 24.9%
 in 800 um windows over the routed core, against a minimum of 25%.

@@ -106,8 +106,8 @@ The manifest names the commit that ``make handoff`` ran from and says
 the content of its inputs changes, so the views of a clean checkout belong to
 that commit. Nothing under ``build/`` is committed.
 
-In run r14 ``make handoff`` ran on the final database (manifest at
-4e4f89c, tree clean) and wrote and read back its 14 files. The chain listing matched the stitching record, and each timing
+In run r15 ``make handoff`` ran on the final database (manifest at
+55f7c67, tree clean) and wrote and read back its 14 files. The chain listing matched the stitching record, and each timing
 view was read with the netlist by OpenSTA at its own corner.
 
 
@@ -221,7 +221,7 @@ The result stays until the next pass starts or the chip reset. In the bench a
 pass took 5,147 clk cycles (44.7 us at 115.2 MHz) from the last rising edge of
 spi_sck in the start frame to the rise of bist_done, of which 5,120 are March
 operations (ten at each of 512 addresses). The limit is that of the interface
-specification. In run r14 the sign-off's gate-level simulation ran the
+specification. In run r15 the sign-off's gate-level simulation ran the
 bench's BIST test on the final netlist from four starts, and every run passed.
 
 A failure names the macro by its bit in BIST_RESULT.
@@ -280,7 +280,7 @@ Scan
 Every register is a scan flip-flop, and the flow stitches the registers into
 six chains after global placement. Chain i enters on adc_sd[i] and leaves
 through the test mux of its output pad. In revision 2 (release 1.3, run
-r14) the chains hold 1,422 or 1,423 registers, 8,534 in all, within 5% of
+r15) the chains hold 1,422 or 1,423 registers, 8,534 in all, within 5% of
 each other. The tester shifts for as many cycles as the longest chain holds,
 1,423. ``vmu_chip_scan_chains.tsv`` in the hand-off folder lists the chains
 register by register.

@@ -155,6 +155,15 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,143,620
+   * - r15_release13_clean
+     - 55f7c67
+     - release 1.3: one make signoff from an empty build folder in a fresh clone, no restart; final database, GDS, views, whole sign-off recorded (SIGNOFF PASS), own checks, --release, hand-off; every figure equals r14's
+     - +0.109
+     - 0.000
+     - +0.036 (slow), +0.038 (fast); shift +0.032 (typical)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,143,620
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -169,4 +178,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r11_eco1 <r11_eco1/record.rst>`_ (with the stopped clean run of 5cf183d),
 `r12_release12 <r12_release12/record.rst>`_ (release 1.2),
 `r13_rev2_trial <r13_rev2_trial/record.rst>`_,
-`r14_release13 <r14_release13/record.rst>`_ (release 1.3).
+`r14_release13 <r14_release13/record.rst>`_ (release 1.3, first build),
+`r15_release13_clean <r15_release13_clean/record.rst>`_ (release 1.3).

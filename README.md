@@ -9,21 +9,21 @@ order from 1 to 32. A host loads the resampler coefficients and reads the
 averages over a mode-0 SPI slave. The chip runs at 115.2 MHz with 11 SRAM
 macros, full scan and a March C- memory BIST, in a pad ring for a 56-lead QFN.
 
-![routed layout of revision 2](runs/r14_release13/layout.png)
+![routed layout of revision 2](runs/r15_release13_clean/layout.png)
 
 ## Targets and results
 
 Measured figures name the run (see runs/README.rst) and the commit they come
 from. The chip is revision 2, release 1.3, built from its RTL by the flow.
-r14 is release 1.3: `make signoff` of 4e4f89c in a clone of that commit,
-followed by `signoff run --release` and `make handoff` on the same files
-(runs/r14_release13/record.rst). Its layout stages up to the electrical ECO
-were built in the folder of the trial r13 and have the digests of 4e4f89c,
-so r14 is not a clean build from an empty folder (section What is closed and
-what is open). r12 is release 1.2, revision 1, made by a functional ECO on
-revision 0. Timing rests on the kit's SRAM Liberty at all three corners.
+r15 is release 1.3: one `make signoff` of 55f7c67 from an empty build folder
+in a fresh clone, without a restart, followed by `signoff run --release` and
+`make handoff` on the same files (runs/r15_release13_clean/record.rst).
+55f7c67 adds only records and documents to 4e4f89c, and every figure of r15
+equals that of r14, the earlier build of 4e4f89c on layout stages carried
+over from a trial. r12 is release 1.2, revision 1, made by a functional ECO
+on revision 0. Timing rests on the kit's SRAM Liberty at all three corners.
 
-| target (specification) | release 1.3, revision 2 (r14, 4e4f89c) | release 1.2, revision 1 (r12, c197101) |
+| target (specification) | release 1.3, revision 2 (r15, 55f7c67) | release 1.2, revision 1 (r12, c197101) |
 |---|---|---|
 | clk 115.2 MHz (8.68 ns), setup at slow 1.08 V 125 C with 5% OCV and 260 ps uncertainty | met: +0.109 ns in func and bist, no failing endpoint | met: +0.059 ns |
 | hold at slow and fast, 50 ps uncertainty | met in every mode and corner, worst +0.032 ns (shift, typical) | met, worst +0.040 ns (shift, typical) |
@@ -46,9 +46,8 @@ revision 0. Timing rests on the kit's SRAM Liberty at all three corners.
 
 ## What is closed and what is open
 
-Wartane-VMU revision 2 passes the sign-off on run r14, release 1.3, but it
-is **not yet signed off from a clean build**. `make signoff` in a clone of
-4e4f89c gave
+Wartane-VMU revision 2 is **signed off** on run r15, release 1.3, a clean
+build of 55f7c67. `make signoff` from an empty build folder gave
 
     SIGNOFF PASS vmu_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -61,15 +60,10 @@ fast. `signoff run --release` on the same files gave
     SIGNOFF PASS vmu_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and `make handoff` wrote and read back its 14 files, with a manifest at
-4e4f89c and a clean tree. signoff/pending does not exist.
+55f7c67 and a clean tree. signoff/pending does not exist, and nothing is
+open in the sign-off.
 
-Open: the layout stages of r14 were built in the folder of the trial r13,
-from ca6d64e's flow to the second ECO round, b9c39eb's resize and shift
-steps and 4e4f89c's electrical step, whose inputs have the same content at
-4e4f89c. No `make signoff` of 4e4f89c from an empty build folder has run, so
-release 1.3 is not yet the clean build of one commit that a release needs.
-
-Closed on r14: setup and hold in every mode and corner; clock slew and port
+Closed on r15: setup and hold in every mode and corner; clock slew and port
 skew; slew, capacitance and fanout; the bench, coverage and mutants;
 crossings, structure, equivalence, RTL against the final netlist,
 gate-level simulation (the BIST pass included); LVS, DRC, routing, grid,
@@ -82,7 +76,7 @@ capacitance limit set on a macro's pin, so both mode SDCs set
 `set_max_capacitance 0.064` on each SRAM macro cell, which the sign-off's
 electrical check applies to all 704 A_DOUT pins. The floorplan check's
 read-data item also judges each A_DOUT net's extracted load against 64 fF
-(heaviest 12.0 fF on r14).
+(heaviest 12.0 fF on r15).
 
 Weaknesses outside the sign-off's checks:
 - the kit's own SRAM layouts hold a Metal1 pin box 1 nm off the 5 nm grid in
@@ -117,9 +111,7 @@ Weaknesses outside the sign-off's checks:
   patches are in rtl/ and tb/). `duplicates` pairs eco/eco.mk's GDS and
   hand-off recipes with the base's, scripts/mem_reset/synth.tcl's mapping
   with flow/synth.tcl's, and the per-pin-group window blocks of
-  scripts/mem_reset/mem_reset_tb.sv with each other;
-- doc/floorplan.rst gives the clock slew and clock arrival analysis of run
-  r08, which the new placement of revision 2 does not repeat.
+  scripts/mem_reset/mem_reset_tb.sv with each other.
 
 ## Releases
 
@@ -131,7 +123,8 @@ A release is named by its commits, since the repository carries no tag.
 | 1.1 | `vmu_chip`, revision 0 | 8d2c073 | f50672f, which adds runs/r09_release and documents on top of 8d2c073 | r09 | SIGNOFF PASS (29), and with --release (30) |
 | 1.2 | `vmu_chip`, revision 0, rebuilt as the ECO's base | c197101 | 87c74ee, which adds runs/r12_release12 and documents on top of c197101 | r12 | SIGNOFF PASS (29), and with --release (30); every figure equals r09's |
 | 1.2 | `vmu_chip_eco1`, revision 1 | c197101 | 87c74ee | r12 | SIGNOFF PASS (30), and with --release (31) |
-| 1.3 | `vmu_chip`, revision 2, the chip of this release | 4e4f89c, with layout stages carried over from r13's folder | the commit that adds runs/r14_release13 and these documents on top of 4e4f89c | r14 | SIGNOFF PASS (29), and with --release (30); not a clean build |
+| 1.3 (first build) | `vmu_chip`, revision 2 | 4e4f89c, with layout stages carried over from r13's folder | 73dad31, which adds runs/r14_release13 | r14 | SIGNOFF PASS (29), and with --release (30); not a clean build, superseded by r15 |
+| 1.3 | `vmu_chip`, revision 2, the chip of this release | 55f7c67 (the flow and RTL of 4e4f89c), from an empty build folder | the commit that adds runs/r15_release13_clean and these documents on top of 55f7c67 | r15 | SIGNOFF PASS (29), and with --release (30); every figure equals r14's |
 
 Revision 1 was made by the functional ECO in eco/ (eco/eco.mk, the patches
 eco/rtl.patch and eco/tb.patch, and signoff/vmu_chip_eco1.toml). Revision 2
@@ -184,10 +177,11 @@ with `--record`, then the project's own checks (floorplan, scan simulation,
 reset simulation, memory reset sweep, pad electromigration, clock tree at
 slow and fast); it fails unless the verdict is PASS or OPEN. On this machine
 (15 cores at 2.6 GHz, 4 threads to placement and 8 from the clock tree on)
-the flow of r13 took 1 h 17 min from an empty folder to the second ECO
-round, the resize, shift and electrical steps 18, 15 and 8 minutes, the
-final database, GDS and views 10 minutes, and r14's sign-off and own checks
-59 minutes, its `--release` 26 minutes.
+r15 took 2 h 32 min from an empty folder to the final database, GDS and
+views (detailed route and antennas 38 minutes, the two ECO rounds 50, the
+resize, shift and electrical steps 22, 13 and 8, GDS and views 11), then
+51 minutes for the sign-off and the own checks, 27 for `--release` and
+1 for `make handoff`.
 
 | make target | result |
 |---|---|
