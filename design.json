@@ -41,7 +41,8 @@
       "+test=aligned",
       "+test=limits",
       "+test=testmode",
-      "+test=locked"
+      "+test=locked",
+      "+test=inflight"
     ]
   },
   "spec": "doc/spec.rst",

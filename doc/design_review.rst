@@ -17,7 +17,7 @@ of revision 1 that were shown after its release with the cases below, and
 revision 2 mends them in its RTL.
 
 Tests are named by the testbench runs (workload, bist, host, resets, aligned,
-limits and locked), the memory reset sweep (make mem-reset), the scan simulation on the netlist and the floorplan
+limits, locked and inflight), the memory reset sweep (make mem-reset), the scan simulation on the netlist and the floorplan
 check of the placed design.
 
 .. list-table::
@@ -140,8 +140,11 @@ check of the placed design.
      - serious
      - Hold applies and releases only between whole revolutions, a HELD
        status bit per engine is polled, and average writes need HELD.
-     - host (average writes refused without HELD). HOLD set and cleared in
-       mid-revolution is not yet in the bench.
+     - host (average writes refused without HELD), aligned (HOLD set while
+       a revolution of engine 0 is averaged, held sets read whole), inflight
+       (HOLD of each engine set while its block is in the FFT, HELD low
+       until that block is averaged). HOLD cleared in mid-revolution is not
+       in the bench.
    * - A1
      - With one LFSR per averager memory, shaft k of both engines shared
        the random bits in the order their blocks reached the FFT, which

@@ -632,6 +632,7 @@ module vmu_tb;
       "resets": run_resets_test();
       "testmode": run_testmode_test();
       "locked": run_locked_test();
+      "inflight": run_inflight_test();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

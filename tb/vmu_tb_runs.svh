@@ -1777,3 +1777,170 @@ task automatic run_locked_test();
   wait_cycles(HOST_WAIT_CYCLES);
   check_reset_values("after a chip reset with LOCKED set");
 endtask
+
+// inflight: HOLD of each engine written while a block of that engine is in the FFT, and a chip
+// reset asserted while a lock is on its way to STATUS.LOCKED.
+// Shafts 0 and 3 turn at a whole number of frames per revolution, so each revolution is averaged
+// exactly one period after the one before, and the bench predicts that cycle from the last irq.
+// HOLD then takes effect HOLD_LEAD cycles before it, inside the revolution's processing of about
+// 1,360 cycles and before the averager starts on the block. The FFT has taken the block by then,
+// which the counters confirm afterwards: a block taken after HOLD would count as discarded.
+localparam longint INFLIGHT_PERIOD = 334 * FRAME_CYCLES;
+localparam longint INFLIGHT_SPACING = 16 * FRAME_CYCLES;
+localparam longint INFLIGHT_LOCK_SHIFT = 32 * FRAME_CYCLES;
+localparam longint HOLD_LEAD = 1150;
+localparam longint WRITE_FRAME_CYCLES = 510;
+localparam int HOLD_WATCH = 4000;
+
+// the falling edge in a given cycle, as raise_tach_at counts them
+task automatic wait_falling_edge(input longint cycle);
+  do
+    @(negedge clk);
+  while (longint'(clock_count) < cycle);
+  if (longint'(clock_count) != cycle)
+    fail($sformatf("the falling edge of cycle %0d has passed, now in cycle %0d", cycle, clock_count));
+endtask
+
+// the first cycle, sampled at a falling edge, with irq high
+task automatic wait_irq_high(input longint limit, input string what, output longint rise);
+  rise = -1;
+  while (longint'(clock_count) < limit) begin
+    @(negedge clk);
+    if (irq === 1'b1) begin
+      rise = longint'(clock_count);
+      return;
+    end
+  end
+  fail($sformatf("%s: irq does not rise by cycle %0d", what, limit));
+endtask
+
+task automatic hold_in_flight(input int engine, input longint averaged_at);
+  longint next_end;
+  longint written;
+  longint rise;
+  longint fall;
+  logic [63:0] avg_before;
+  logic [63:0] fft_before;
+  logic [63:0] avg_held;
+  logic [63:0] avg_after;
+  logic [63:0] fft_after;
+  string what;
+  what = $sformatf("HOLD%0d against a block in the FFT", engine);
+  next_end = averaged_at + INFLIGHT_PERIOD;
+  read_word(ADDR_AVG_ENGINE + 16'(engine), avg_before);
+  read_word(ADDR_FFT_ENGINE + 16'(engine), fft_before);
+  write_word(ADDR_IRQ_ENABLE, 64'h1 << (HELD0_BIT + engine));
+  expect_irq_after_settle(1'b0, {what, ": irq before"});
+  wait_falling_edge(next_end - HOLD_LEAD - WRITE_FRAME_CYCLES);
+  write_word(ADDR_CONTROL, HOLD0 << engine);
+  written = longint'(clock_count);
+
+  // irq carries HELD alone, and AVG_ENGINE is read as soon as it rises
+  avg_held = 'x;
+  fork
+    watch_irq(HOLD_WATCH, rise, fall);
+    begin
+      int waited;
+      waited = 0;
+      while (irq !== 1'b1 && waited < HOLD_WATCH) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (irq === 1'b1)
+        read_word(ADDR_AVG_ENGINE + 16'(engine), avg_held);
+    end
+  join
+  read_word(ADDR_AVG_ENGINE + 16'(engine), avg_after);
+  read_word(ADDR_FFT_ENGINE + 16'(engine), fft_after);
+  $display("%s: HOLD written by cycle %0d, %0d cycles before the predicted end of averaging, HELD rose at cycle %0d",
+           what, written, next_end - written, rise);
+
+  if (fft_after[15:0] !== fft_before[15:0])
+    fail($sformatf("%s: FFT_ENGINE counts a discarded block (%016h, before %016h), so HOLD came before the FFT took it and the case was not tested", what, fft_after, fft_before));
+  if (fft_after[47:16] !== fft_before[47:16] + 32'd1 || avg_after[31:0] !== avg_before[31:0] + 32'd1)
+    fail($sformatf("%s: the block taken before HOLD is not transformed and averaged once (FFT_ENGINE %016h, before %016h, AVG_ENGINE %016h, before %016h)",
+                   what, fft_after, fft_before, avg_after, avg_before));
+  if (rise < 0) begin
+    fail($sformatf("%s: HELD%0d does not rise within %0d cycles of HOLD", what, engine, HOLD_WATCH));
+  end else begin
+    if (fall >= 0)
+      fail($sformatf("%s: HELD%0d rose at cycle %0d and fell at cycle %0d with HOLD set", what, engine, rise, fall));
+    if (avg_held[31:0] !== avg_after[31:0])
+      fail($sformatf("%s: AVG_ENGINE %0d reads %0d once HELD%0d is 1 and %0d later, so a revolution was averaged while HELD", what, engine, avg_held[31:0], engine, avg_after[31:0]));
+  end
+
+  write_word(ADDR_CONTROL, 64'h0);
+  expect_irq_after_settle(1'b0, {what, ": irq after HOLD is cleared"});
+  clear_error();
+endtask
+
+task automatic run_inflight_test();
+  longint base;
+  longint lock_edge;
+  longint rise;
+  longint fall;
+  longint averaged_at [2];
+  watchdog_limit = 1700000;
+
+  start_pipeline(64'h0);
+  base = longint'(clock_count) + 1000;
+  lock_edge = base + INFLIGHT_LOCK_SHIFT + 4 * INFLIGHT_PERIOD;
+
+  // shafts 0 and 3 lock on their third edges and run two revolutions, shaft 5 locks last
+  fork
+    for (int k = 0; k < 5; k++) begin
+      raise_tach_at(0, base + k * INFLIGHT_PERIOD);
+      raise_tach_at(3, base + INFLIGHT_SPACING + k * INFLIGHT_PERIOD);
+      if (k >= 2)
+        raise_tach_at(5, base + INFLIGHT_LOCK_SHIFT + k * INFLIGHT_PERIOD);
+    end
+  join_none
+
+  // lock to irq of a lone shaft. The reset at the end takes this latency for shaft 5, whose own
+  // lock it must not see.
+  write_word(ADDR_IRQ_ENABLE, LOCKED);
+  expect_irq_after_settle(1'b0, "LOCKED enabled before the locks");
+  wait_falling_edge(base + 2 * INFLIGHT_PERIOD);
+  watch_irq(64, rise, fall);
+  if (rise < 0) begin
+    fail("irq does not rise within 64 cycles of the lock edge of shaft 0");
+    return;
+  end
+  lock_latency[0] = rise - (base + 2 * INFLIGHT_PERIOD);
+  $display("lock of shaft 0: irq rises %0d cycles after the lock edge", lock_latency[0]);
+  if (lock_latency[0] < 5 || lock_latency[0] > 11)
+    fail($sformatf("irq rises %0d cycles after the lock edge of shaft 0, outside 5 to 11", lock_latency[0]));
+
+  // the first revolution after each lock, averaged
+  write_word(ADDR_IRQ_ENABLE, 64'h1 << REV0_BIT);
+  write_word(ADDR_STATUS, EVENT_BITS);
+  expect_irq_after_settle(1'b0, "REV0 enabled and cleared");
+  wait_irq_high(base + 3 * INFLIGHT_PERIOD + 16 * FRAME_CYCLES, "first revolution of shaft 0", averaged_at[0]);
+  write_word(ADDR_IRQ_ENABLE, 64'h1 << REV1_BIT);
+  expect_irq_after_settle(1'b0, "REV1 enabled");
+  wait_irq_high(base + INFLIGHT_SPACING + 3 * INFLIGHT_PERIOD + 16 * FRAME_CYCLES, "first revolution of shaft 3", averaged_at[1]);
+  $display("first revolutions averaged at cycles %0d and %0d, %0d and %0d cycles after their edges", averaged_at[0], averaged_at[1],
+           averaged_at[0] - (base + 3 * INFLIGHT_PERIOD), averaged_at[1] - (base + INFLIGHT_SPACING + 3 * INFLIGHT_PERIOD));
+  if (averaged_at[0] < 0 || averaged_at[1] < 0)
+    return;
+  write_word(ADDR_STATUS, EVENT_BITS);
+
+  // the second revolutions, each with HOLD written while its block is in the FFT
+  hold_in_flight(0, averaged_at[0]);
+  hold_in_flight(1, averaged_at[1]);
+
+  // rst_n falls in the cycle before the lock of shaft 5 would set LOCKED, and nothing of it is left
+  write_word(ADDR_IRQ_ENABLE, 64'h0);
+  write_word(ADDR_STATUS, STATUS_FIELDS);
+  wait_falling_edge(lock_edge + lock_latency[0] - 2);
+  #1.3;
+  rst_n = 1'b0;
+  timebase_running = 0;
+  timebase_armed = 0;
+  first_high_cycles = 0;
+  wait_cycles(5);
+  #2.1;
+  rst_n = 1'b1;
+  wait_cycles(HOST_WAIT_CYCLES);
+  check_reset_values("after a chip reset one cycle before a lock sets LOCKED");
+endtask
