@@ -63,6 +63,13 @@ and `make handoff` wrote and read back its 14 files, with a manifest at
 55f7c67 and a clean tree. signoff/pending does not exist, and nothing is
 open in the sign-off.
 
+The bench's inflight run was added after r15, at 1345b24, which changes no
+RTL, constraint or flow file. At that commit the bench, coverage and mutants
+pass under the sign-off command on the RTL (CI on a fresh clone, 7 passed,
+0 failed), with the same four mutant survivors. The new run has not yet been
+simulated on the synthesized and final netlists (gatesim), which only
+`make signoff` does.
+
 Closed on r15: setup and hold in every mode and corner; clock slew and port
 skew; slew, capacitance and fanout; the bench, coverage and mutants;
 crossings, structure, equivalence, RTL against the final netlist,
@@ -95,6 +102,21 @@ Weaknesses outside the sign-off's checks:
   clocks the macro in idle cycles with A_MEN and A_BIST_MEN low, where the
   kit's model does nothing, so only power changes). No test was added for
   them;
+- the inflight run writes HOLD to take effect 1,150 cycles before the
+  predicted end of a revolution's averaging. That lies between the FFT
+  taking the block (about 1,375 cycles before the end) and the averager
+  starting on it (about 910 cycles before), figures measured with probes on
+  a copy of the RTL and not given in the specification. The counters show
+  that the FFT took the block before HOLD, but no port shows that the
+  averager had not yet started, so a design whose averager started earlier
+  would pass the run without the case being tested;
+- the same run asserts rst_n against the lock of shaft 5 with the
+  lock-to-irq latency of shaft 0 (8 cycles), since shaft 5's cannot be seen
+  before the reset. That the reset meets the lock in flight is shown only
+  by the run failing when lock_event loses its reset value (STATUS reads
+  0x800 after the reset);
+- the bench's nine runs take 43 to 45 s together, over the 40 s that the
+  sign-off command advises, which slows its gatesim and mutants checks;
 - the equivalence of RTL and final netlist rests on 20,000 random cycles for
   the averager's squares, not on a proof;
 - setup closes with 109 ps to spare. The placer splits the tach unit's
@@ -171,7 +193,7 @@ command (`signoff run signoff/vmu_chip.toml --only lock,design,bench,coverage,mu
 the flow through placement (`make ci-flow`), the early sign-off on the placed
 database, the floorplan check and the memory reset sweep (`make mem-reset`),
 and ends with `N passed, N failed` (7 passed, 0 failed on a fresh clone of
-4e4f89c with an empty HOME, 8 min 54 s).
+1345b24 with an empty HOME, 11 min 15 s beside a flow run).
 `make signoff` builds the design to GDS and views, runs the whole sign-off
 with `--record`, then the project's own checks (floorplan, scan simulation,
 reset simulation, memory reset sweep, pad electromigration, clock tree at
