@@ -164,6 +164,15 @@ without the macros and pads.
      - 0
      - 0 router markers; LVS pass; DRC 0 markers
      - 1,143,620
+   * - r16_inflight_signoff
+     - 1345b24
+     - the chip of release 1.3 with the bench's inflight run added: one make signoff from an empty build folder in a fresh clone, no restart; whole sign-off recorded (SIGNOFF PASS, gatesim 18 of 18), own checks, --release, hand-off; every figure equals r15's
+     - +0.109
+     - 0.000
+     - +0.036 (slow), +0.038 (fast); shift +0.032 (typical)
+     - 0
+     - 0 router markers; LVS pass; DRC 0 markers
+     - 1,143,620
 
 Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r02_first_pass <r02_first_pass/record.rst>`_,
@@ -179,4 +188,5 @@ Records: `r01_trial_place <r01_trial_place/record.rst>`_,
 `r12_release12 <r12_release12/record.rst>`_ (release 1.2),
 `r13_rev2_trial <r13_rev2_trial/record.rst>`_,
 `r14_release13 <r14_release13/record.rst>`_ (release 1.3, first build),
-`r15_release13_clean <r15_release13_clean/record.rst>`_ (release 1.3).
+`r15_release13_clean <r15_release13_clean/record.rst>`_ (release 1.3),
+`r16_inflight_signoff <r16_inflight_signoff/record.rst>`_ (release 1.3's chip with the inflight run).

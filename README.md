@@ -20,10 +20,13 @@ in a fresh clone, without a restart, followed by `signoff run --release` and
 `make handoff` on the same files (runs/r15_release13_clean/record.rst).
 55f7c67 adds only records and documents to 4e4f89c, and every figure of r15
 equals that of r14, the earlier build of 4e4f89c on layout stages carried
-over from a trial. r12 is release 1.2, revision 1, made by a functional ECO
+over from a trial. r16 repeats that build and sign-off at 1345b24, which
+adds the bench's inflight run and changes no RTL, constraint or flow file,
+and every figure of r16 equals r15's (runs/r16_inflight_signoff/record.rst).
+r12 is release 1.2, revision 1, made by a functional ECO
 on revision 0. Timing rests on the kit's SRAM Liberty at all three corners.
 
-| target (specification) | release 1.3, revision 2 (r15, 55f7c67) | release 1.2, revision 1 (r12, c197101) |
+| target (specification) | release 1.3, revision 2 (r16, 1345b24; r15, 55f7c67 the same) | release 1.2, revision 1 (r12, c197101) |
 |---|---|---|
 | clk 115.2 MHz (8.68 ns), setup at slow 1.08 V 125 C with 5% OCV and 260 ps uncertainty | met: +0.109 ns in func and bist, no failing endpoint | met: +0.059 ns |
 | hold at slow and fast, 50 ps uncertainty | met in every mode and corner, worst +0.032 ns (shift, typical) | met, worst +0.040 ns (shift, typical) |
@@ -39,15 +42,16 @@ on revision 0. Timing rests on the kit's SRAM Liberty at all three corners.
 | six scan chains, lengths within 5% | chains of 1,422, 1,423, 1,422, 1,422, 1,422 and 1,423 flops (8,534); scan simulation 12 passed; reset simulation 12 passed | 1,421 to 1,425 flops |
 | lane throughput, at most 16.0 cycles per sample (FIGURE lane_cycles) | 16.00 | 16.00 |
 | one March C- pass within 6,000 cycles (FIGURE bist_cycles) | 5,147 on the RTL; the BIST run passes on the final netlist | 5,147 |
-| bench, coverage, mutants under signoff | all 8 runs pass on the RTL and, in gatesim (16 of 16), on the synthesized and final netlists; lines 98.5%, branches 97.7%; mutants 27 of 30 and 19 of 20 | all runs pass; mutants 93.3%, control 95.0% |
+| bench, coverage, mutants under signoff | all 9 runs pass on the RTL and, in gatesim (18 of 18), on the synthesized and final netlists (r15: 8 runs, 16 of 16); lines 98.5%, branches 97.7%; mutants 27 of 30 and 19 of 20 | all runs pass; mutants 93.3%, control 95.0% |
 | a chip reset keeps every memory word but the one being written | memory reset sweep 12 of 12 (each wrapper, RTL and timed netlist); resets run compares u_coef and an u_avg0 block | not met (fault F1) |
 | cells: planned 32,000 (estimate), locked limit 64,000 | 61,388 after synthesis (8,534 registers), 71,202 placed | 61,387 |
 | DRC and LVS clean (IHP, no waiver) | LVS passes (27 of 27); DRC no marker | the same |
 
 ## What is closed and what is open
 
-Wartane-VMU revision 2 is **signed off** on run r15, release 1.3, a clean
-build of 55f7c67. `make signoff` from an empty build folder gave
+Wartane-VMU revision 2 is **signed off** on run r16, a clean build of
+1345b24, which is release 1.3's chip with the bench's inflight run added.
+`make signoff` from an empty build folder gave
 
     SIGNOFF PASS vmu_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -60,17 +64,11 @@ fast. `signoff run --release` on the same files gave
     SIGNOFF PASS vmu_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 and `make handoff` wrote and read back its 14 files, with a manifest at
-55f7c67 and a clean tree. signoff/pending does not exist, and nothing is
-open in the sign-off.
+1345b24 and a clean tree. signoff/pending does not exist, and nothing is
+open in the sign-off. r15, the release build of 1.3 at 55f7c67, gave the
+same verdicts with the eight runs that the bench had then.
 
-The bench's inflight run was added after r15, at 1345b24, which changes no
-RTL, constraint or flow file. At that commit the bench, coverage and mutants
-pass under the sign-off command on the RTL (CI on a fresh clone, 7 passed,
-0 failed), with the same four mutant survivors. The new run has not yet been
-simulated on the synthesized and final netlists (gatesim), which only
-`make signoff` does.
-
-Closed on r15: setup and hold in every mode and corner; clock slew and port
+Closed on r16, as on r15: setup and hold in every mode and corner; clock slew and port
 skew; slew, capacitance and fanout; the bench, coverage and mutants;
 crossings, structure, equivalence, RTL against the final netlist,
 gate-level simulation (the BIST pass included); LVS, DRC, routing, grid,
@@ -115,7 +113,7 @@ Weaknesses outside the sign-off's checks:
   before the reset. That the reset meets the lock in flight is shown only
   by the run failing when lock_event loses its reset value (STATUS reads
   0x800 after the reset);
-- the bench's nine runs take 43 to 45 s together, over the 40 s that the
+- the bench's nine runs take 43 to 47 s together, over the 40 s that the
   sign-off command advises, which slows its gatesim and mutants checks;
 - the equivalence of RTL and final netlist rests on 20,000 random cycles for
   the averager's squares, not on a proof;
@@ -146,7 +144,10 @@ A release is named by its commits, since the repository carries no tag.
 | 1.2 | `vmu_chip`, revision 0, rebuilt as the ECO's base | c197101 | 87c74ee, which adds runs/r12_release12 and documents on top of c197101 | r12 | SIGNOFF PASS (29), and with --release (30); every figure equals r09's |
 | 1.2 | `vmu_chip_eco1`, revision 1 | c197101 | 87c74ee | r12 | SIGNOFF PASS (30), and with --release (31) |
 | 1.3 (first build) | `vmu_chip`, revision 2 | 4e4f89c, with layout stages carried over from r13's folder | 73dad31, which adds runs/r14_release13 | r14 | SIGNOFF PASS (29), and with --release (30); not a clean build, superseded by r15 |
-| 1.3 | `vmu_chip`, revision 2, the chip of this release | 55f7c67 (the flow and RTL of 4e4f89c), from an empty build folder | the commit that adds runs/r15_release13_clean and these documents on top of 55f7c67 | r15 | SIGNOFF PASS (29), and with --release (30); every figure equals r14's |
+| 1.3 | `vmu_chip`, revision 2, the chip of this release | 55f7c67 (the flow and RTL of 4e4f89c), from an empty build folder | fe7af5d, which adds runs/r15_release13_clean and documents on top of 55f7c67 | r15 | SIGNOFF PASS (29), and with --release (30); every figure equals r14's |
+
+r16 signs off the same chip again at 1345b24, with the bench's inflight run,
+and its hand-off files carry a manifest at 1345b24. It is not a new release.
 
 Revision 1 was made by the functional ECO in eco/ (eco/eco.mk, the patches
 eco/rtl.patch and eco/tb.patch, and signoff/vmu_chip_eco1.toml). Revision 2
@@ -199,11 +200,11 @@ with `--record`, then the project's own checks (floorplan, scan simulation,
 reset simulation, memory reset sweep, pad electromigration, clock tree at
 slow and fast); it fails unless the verdict is PASS or OPEN. On this machine
 (15 cores at 2.6 GHz, 4 threads to placement and 8 from the clock tree on)
-r15 took 2 h 32 min from an empty folder to the final database, GDS and
-views (detailed route and antennas 38 minutes, the two ECO rounds 50, the
-resize, shift and electrical steps 22, 13 and 8, GDS and views 11), then
-51 minutes for the sign-off and the own checks, 27 for `--release` and
-1 for `make handoff`.
+r16 took 2 h 0 min from an empty folder to the final database, GDS and
+views (detailed route and antennas 28 minutes, the two ECO rounds 38, the
+resize, shift and electrical steps 16, 12 and 4, GDS and views 9), then
+49 minutes for the sign-off and the own checks, 33 for `--release` and
+1 for `make handoff`. r15 took 2 h 32 min, 51, 27 and 1 minutes.
 
 | make target | result |
 |---|---|
